@@ -6,6 +6,7 @@
     "rtl/kkr_sync.sv",
     "rtl/kkr_clock_gate.sv",
     "rtl/kkr_log.sv",
+    "rtl/kkr_csa_tree.sv",
     "rtl/kkr_hilbert.sv",
     "rtl/kkr_phasor.sv",
     "rtl/kkr_carrier.sv",
@@ -17,18 +18,39 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.8888, "target_ns": 0.8888},
-    {"port": "mgmt_clk", "period_ns": 10, "target_ns": 10}
+    {
+      "port": "core_clk",
+      "period_ns": 0.8888,
+      "target_ns": 0.8888
+    },
+    {
+      "port": "mgmt_clk",
+      "period_ns": 10,
+      "target_ns": 10
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "mgmt_rst_n", "active": "low", "sync": false}
+    {
+      "port": "mgmt_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "kkr_lane_tb",
-    "files": ["tb/kkr_lane_tb.sv"],
+    "files": [
+      "tb/kkr_lane_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases/crosscheck_stimulus.hex", "tests/cases/crosscheck_expected.hex"],
+    "data": [
+      "tests/cases/crosscheck_stimulus.hex",
+      "tests/cases/crosscheck_expected.hex"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -48,9 +70,22 @@
   },
   "spec": "doc/plan.rst",
   "model": "model/kkr_model.py",
-  "macros": [],
+  "macros": [
+    "kkr_tile"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/kkr_lane/config.mk", "sdc": ["flow/sdc/kkr_lane.func.sdc"]},
-  "goal": {"figure": "bench_min_samples_per_cycle", "claimed": 48},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/lane/config.mk",
+    "sdc": [
+      "flow/sdc/kkr_lane.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_min_samples_per_cycle",
+    "claimed": 48
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -5,6 +5,7 @@
     "rtl/kkr_tables_pkg.sv",
     "rtl/kkr_clock_gate.sv",
     "rtl/kkr_log.sv",
+    "rtl/kkr_csa_tree.sv",
     "rtl/kkr_hilbert.sv",
     "rtl/kkr_phasor.sv",
     "rtl/kkr_carrier.sv",
@@ -61,7 +62,7 @@
   "macros": [],
   "platform": "asap7",
   "flow": {
-    "config": "flow/kkr_tile/config.mk",
+    "config": "flow/tile/config.mk",
     "sdc": [
       "flow/sdc/kkr_tile.func.sdc"
     ]

@@ -128,8 +128,11 @@ Resets
 ~~~~~~
 
 Each reset is synchronized in its own domain and acts two edges of its clock after the pin
-is sampled, on assertion and on release. Both resets must be asserted at power-up, with
-both clocks running, for at least 4 cycles of the slower clock. Outputs are defined from
+is sampled, on assertion and on release. A reset must stay asserted for at least two cycles
+of its own clock. A one-cycle management reset that ends one edge after a request was taken
+can, with a core reset close behind it, acknowledge a new request with the previous one's
+data. Both resets must be asserted at power-up, with both clocks running, for at least 4
+cycles of the slower clock. Outputs are defined from
 then on: ``fld_valid`` and ``reg_ack`` low, ``reg_rdata`` 0, ``scan_out`` don't care
 outside shift.
 

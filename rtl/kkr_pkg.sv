@@ -1,7 +1,7 @@
 // Sizes shared by the lane and its tiles.
 package kkr_pkg;
 
-  localparam int N = 31;                 // Hilbert length, 4j+3 in 23..47
+  localparam int N = 23;                 // Hilbert length, 4j+3 in 23..47
   localparam int HALO = (N - 1) / 2;     // log values on each side of a tile's six
   localparam int TAPS = (N + 1) / 4;     // nonzero taps on each side
 

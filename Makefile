@@ -1,0 +1,53 @@
+# Sahiwal-KKR lane receiver
+
+SHELL := /bin/bash
+PYTHON ?= python3
+BUILD ?= build
+THREADS ?= 4
+
+.PHONY: all test ci model tables crosscheck lock bench mutants early floorplan-check clean
+
+all: test
+
+# GENERATED SOURCES
+tables: rtl/kkr_tables_pkg.sv
+
+rtl/kkr_tables_pkg.sv: model/gen_tables.py model/kkr_tables.py
+	$(PYTHON) model/gen_tables.py $@
+
+crosscheck: model/gen_crosscheck.py model/kkr_model.py model/kkr_tables.py
+	$(PYTHON) model/gen_crosscheck.py
+
+# MODEL
+model:
+	$(PYTHON) model/test_model.py
+
+# SIGN-OFF GROUPS
+lock:
+	signoff lock
+
+bench:
+	signoff run signoff/kkr_lane.toml --only lock,design,bench
+
+mutants:
+	signoff run signoff/kkr_lane.toml --only lock,design,bench,mutants
+
+include flow/flow.mk
+
+# EARLY CHECKS AND FLOORPLAN TARGETS
+TILE_PLACED = build/flow/tile/results/asap7/kkr_tile/base/3_place.odb
+
+early: tile-place
+	signoff run signoff/kkr_tile.toml --early $(TILE_PLACED)
+
+floorplan-check: tile-place
+	$(PYTHON) scripts/check_floorplan.py --level tile
+
+# CONTINUOUS INTEGRATION
+test: ci
+
+ci: model lock mutants tile-place early floorplan-check
+	signoff lock
+
+clean:
+	rm -rf $(BUILD)/signoff $(BUILD)/flow

@@ -1,0 +1,140 @@
+# The including Makefile keeps its own default goal.
+flow_default_goal := $(.DEFAULT_GOAL)
+
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_BUILD ?= build/flow
+NUM_CORES ?= 4
+PYTHON_EXE ?= python3
+KKR_RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+
+# The platform overwrites DONT_USE_CELLS, so it goes on make's command line. DFFHQx4
+# is the only flop with Q and has no scan twin, so flops map to DFFHQN instead.
+KKR_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+TILE_WORK = $(abspath $(FLOW_BUILD))/tile
+LANE_WORK = $(abspath $(FLOW_BUILD))/lane
+TILE_REPORTS = $(TILE_WORK)/reports/asap7/kkr_tile/base
+LANE_REPORTS = $(LANE_WORK)/reports/asap7/kkr_lane/base
+STAGE_TIMES = $(abspath $(FLOW_BUILD))/stage_times.txt
+
+FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(KKR_DONT_USE)' KKR_RTL_FILES='$(KKR_RTL_FILES)'
+TILE_ORFS = $(FLOW_ORFS) DESIGN_CONFIG=flow/tile/config.mk WORK_HOME=$(TILE_WORK)
+LANE_ORFS = $(FLOW_ORFS) DESIGN_CONFIG=flow/lane/config.mk WORK_HOME=$(LANE_WORK) \
+  TILE_VIEWS=$(TILE_WORK)/views
+
+# STAGE HASHES
+# A stage is redone when the content of its inputs changes: each stamp is named by a
+# hash of its own inputs and of the stage before it, never by file dates. A stage reads
+# only its own sections of a level's configuration.
+stage_hash = $(shell (printf '%s\n' '$(1)'; cat $(2)) | sha1sum | cut -c1-16)
+config_section = $(shell awk '/^# ($(2))$$/ {on = 1} /^$$/ {on = 0} on' $(1) | sha1sum | cut -c1-16)
+
+FLOW_SETTINGS = $(FLOW_HOME) $(KKR_DONT_USE) $(KKR_RTL_FILES)
+TILE_SYNTH_HASH := $(call stage_hash,$(FLOW_SETTINGS) $(call config_section,flow/tile/config.mk,DESIGN|SYNTHESIS), \
+  $(KKR_RTL_FILES) flow/scripts/synth.tcl flow/scripts/unit_cells.py $(wildcard flow/sdc/kkr_tile.*.sdc))
+TILE_FLOORPLAN_HASH := $(call stage_hash,$(TILE_SYNTH_HASH) $(call config_section,flow/tile/config.mk,FLOORPLAN), \
+  flow/scripts/floorplan_size.py flow/scripts/flow_config.py flow/scripts/tile_pins.tcl \
+  flow/scripts/scan_swap.tcl flow/scripts/tile_pdn.tcl)
+TILE_PLACE_HASH := $(call stage_hash,$(TILE_FLOORPLAN_HASH) $(call config_section,flow/tile/config.mk,PLACEMENT), \
+  flow/scripts/scan_stitch.tcl flow/scripts/supply_connect.tcl flow/scripts/place_checks.tcl)
+TILE_ABSTRACT_HASH := $(call stage_hash,$(TILE_PLACE_HASH),flow/scripts/abstract.tcl)
+LANE_SYNTH_HASH := $(call stage_hash,$(FLOW_SETTINGS) $(call config_section,flow/lane/config.mk,DESIGN|SYNTHESIS), \
+  $(KKR_RTL_FILES) flow/scripts/synth.tcl flow/scripts/unit_cells.py $(wildcard flow/sdc/kkr_lane.*.sdc))
+LANE_FLOORPLAN_HASH := $(call stage_hash,$(LANE_SYNTH_HASH) $(TILE_ABSTRACT_HASH) \
+  $(call config_section,flow/lane/config.mk,TILE VIEWS|FLOORPLAN), \
+  flow/scripts/floorplan_size.py flow/scripts/flow_config.py flow/scripts/lane_pins.tcl \
+  flow/scripts/lane_macros.tcl flow/scripts/scan_swap.tcl flow/scripts/lane_pdn.tcl \
+  flow/scripts/lane_bumps.tcl)
+LANE_PLACE_HASH := $(call stage_hash,$(LANE_FLOORPLAN_HASH) $(call config_section,flow/lane/config.mk,PLACEMENT), \
+  flow/scripts/scan_stitch.tcl flow/scripts/supply_connect.tcl flow/scripts/place_checks.tcl)
+LANE_GRT_HASH := $(call stage_hash,$(LANE_PLACE_HASH),flow/scripts/lane_grt.tcl)
+
+TILE_SYNTH_STAMP = $(TILE_WORK)/stamps/synth-$(TILE_SYNTH_HASH)
+TILE_FLOORPLAN_STAMP = $(TILE_WORK)/stamps/floorplan-$(TILE_FLOORPLAN_HASH)
+TILE_PLACE_STAMP = $(TILE_WORK)/stamps/place-$(TILE_PLACE_HASH)
+TILE_ABSTRACT_STAMP = $(TILE_WORK)/stamps/abstract-$(TILE_ABSTRACT_HASH)
+LANE_SYNTH_STAMP = $(LANE_WORK)/stamps/synth-$(LANE_SYNTH_HASH)
+LANE_FLOORPLAN_STAMP = $(LANE_WORK)/stamps/floorplan-$(LANE_FLOORPLAN_HASH)
+LANE_PLACE_STAMP = $(LANE_WORK)/stamps/place-$(LANE_PLACE_HASH)
+LANE_GRT_STAMP = $(LANE_WORK)/stamps/grt-$(LANE_GRT_HASH)
+
+# Start the clock, run the recipe's commands, then log the stage's wall time and stamp it.
+define stage_start
+@mkdir -p $(dir $@) && rm -f $(dir $@)$(firstword $(subst -, ,$(notdir $@)))-*
+@date +%s > $@.start
+endef
+define stage_done
+@echo "$(1) $$(( $$(date +%s) - $$(cat $@.start) )) s" | tee -a $(STAGE_TIMES)
+@mv $@.start $@
+endef
+
+.PHONY: tile-synth tile-floorplan tile-place tile-abstract
+.PHONY: lane-synth lane-floorplan lane-place lane-grt
+
+# TILE
+tile-synth: $(TILE_SYNTH_STAMP)
+$(TILE_SYNTH_STAMP):
+	$(stage_start)
+	$(TILE_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	$(call stage_done,tile-synth)
+
+tile-floorplan: $(TILE_FLOORPLAN_STAMP)
+$(TILE_FLOORPLAN_STAMP): | $(TILE_SYNTH_STAMP)
+	$(stage_start)
+	cd flow/scripts && $(PYTHON_EXE) floorplan_size.py tile --config ../tile/config.mk \
+	  --stat $(TILE_REPORTS)/synth_stat.txt --output $(TILE_WORK)/floorplan.mk \
+	  | tee $(TILE_REPORTS)/floorplan_size.txt
+	$(TILE_ORFS) do-floorplan
+	$(call stage_done,tile-floorplan)
+
+tile-place: $(TILE_PLACE_STAMP)
+$(TILE_PLACE_STAMP): | $(TILE_FLOORPLAN_STAMP)
+	$(stage_start)
+	$(TILE_ORFS) do-place
+	$(TILE_ORFS) run RUN_SCRIPT=flow/scripts/place_checks.tcl RUN_LOG_NAME_STEM=3_6_place_checks
+	$(call stage_done,tile-place)
+
+tile-abstract: $(TILE_ABSTRACT_STAMP)
+$(TILE_ABSTRACT_STAMP): | $(TILE_PLACE_STAMP)
+	$(stage_start)
+	$(TILE_ORFS) run RUN_SCRIPT=flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow \
+	  ABSTRACT_SOURCE=3_place CORNER=WC KKR_VIEW=slow
+	$(TILE_ORFS) run RUN_SCRIPT=flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_fast \
+	  ABSTRACT_SOURCE=3_place CORNER=BC KKR_VIEW=fast
+	$(TILE_ORFS) run RUN_SCRIPT=flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_typical \
+	  ABSTRACT_SOURCE=3_place CORNER=TC KKR_VIEW=typical
+	$(call stage_done,tile-abstract)
+
+# LANE
+# Synthesis sees the tile as a black box from its RTL ports, so it needs no tile views.
+lane-synth: $(LANE_SYNTH_STAMP)
+$(LANE_SYNTH_STAMP):
+	$(stage_start)
+	$(LANE_ORFS) KKR_STAGE=synth do-yosys-canonicalize do-yosys
+	$(call stage_done,lane-synth)
+
+lane-floorplan: $(LANE_FLOORPLAN_STAMP)
+$(LANE_FLOORPLAN_STAMP): | $(LANE_SYNTH_STAMP) $(TILE_ABSTRACT_STAMP)
+	$(stage_start)
+	mkdir -p $(LANE_REPORTS)
+	cd flow/scripts && $(PYTHON_EXE) floorplan_size.py lane --config ../lane/config.mk \
+	  --lef $(TILE_WORK)/views/kkr_tile.lef --output $(LANE_WORK)/floorplan.mk \
+	  | tee $(LANE_REPORTS)/floorplan_size.txt
+	$(LANE_ORFS) do-1_synth do-floorplan
+	$(call stage_done,lane-floorplan)
+
+lane-place: $(LANE_PLACE_STAMP)
+$(LANE_PLACE_STAMP): | $(LANE_FLOORPLAN_STAMP)
+	$(stage_start)
+	$(LANE_ORFS) do-place
+	$(LANE_ORFS) run RUN_SCRIPT=flow/scripts/place_checks.tcl RUN_LOG_NAME_STEM=3_6_place_checks
+	$(call stage_done,lane-place)
+
+lane-grt: $(LANE_GRT_STAMP)
+$(LANE_GRT_STAMP): | $(LANE_PLACE_STAMP)
+	$(stage_start)
+	$(LANE_ORFS) run RUN_SCRIPT=flow/scripts/lane_grt.tcl RUN_LOG_NAME_STEM=5_1_grt_placed
+	$(call stage_done,lane-grt)
+
+.DEFAULT_GOAL := $(flow_default_goal)

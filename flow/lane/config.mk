@@ -1,0 +1,59 @@
+# DESIGN
+export PLATFORM = asap7
+export DESIGN_NAME = kkr_lane
+export DESIGN_NICKNAME = kkr_lane
+
+# SYNTHESIS
+# The tile is a black box here, taken from its RTL ports.
+export VERILOG_FILES = $(KKR_RTL_FILES)
+export SDC_FILE = flow/sdc/kkr_lane.flow.sdc
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = flow/scripts/synth.tcl
+export SYNTH_BLACKBOXES = kkr_tile
+export SYNTH_KEEP_MODULES = kkr_spine kkr_amp_est kkr_regs
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ASAP7_USE_VT = LVT RVT
+export CORNER = WC
+export DFF_LIB_FILE = $(firstword $(WC_NLDM_DFF_LIB_FILE))
+export ABC_CLOCK_PERIOD_IN_PS = 888.8
+
+# TILE VIEWS
+# From the netlist onwards the tile is a macro with the placed tile's abstract.
+ifneq ($(KKR_STAGE),synth)
+export ADDITIONAL_LEFS = $(TILE_VIEWS)/kkr_tile.lef
+export ADDITIONAL_LIBS = $(TILE_VIEWS)/kkr_tile_slow.lib
+endif
+
+# FLOORPLAN
+export LANE_EDGE_MARGIN = 5
+export LANE_CHANNEL = 10
+export LANE_CORE_MARGIN = 1.08
+export LANE_GRID = 2.16
+export LANE_KEEPOUT = 0.2
+export LANE_TOP_ROW_ORIENT = MX
+export LANE_BOTTOM_ROW_ORIENT = MY
+-include $(WORK_HOME)/floorplan.mk
+export FOOTPRINT_TCL = flow/scripts/lane_pins.tcl
+export POST_FLOORPLAN_TCL = flow/scripts/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = flow/scripts/lane_macros.tcl
+export PDN_TCL = flow/scripts/lane_pdn.tcl
+export POST_PDN_TCL = flow/scripts/lane_bumps.tcl
+export BUMP_PITCH = 50
+export BUMP_PAD = 20
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# PLACEMENT
+export PLACE_DENSITY_LB_ADDON = 0.2
+export POST_GLOBAL_PLACE_TCL = flow/scripts/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = flow/scripts/supply_connect.tcl
+export SCAN_CHAINS = core_clk 1 mgmt_clk 1
+export SCAN_FIRST_CHAIN = 8
+export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
+export SCAN_THROUGH_INSTS = u_tile_0 u_tile_1 u_tile_2 u_tile_3 u_tile_4 u_tile_5 u_tile_6 u_tile_7
+export SCAN_THROUGH_CHAINS = 8
+export SCAN_ASYNC_PORTS = core_rst_n mgmt_rst_n
+
+# FINISH
+export PRE_FINAL_REPORT_TCL = flow/scripts/lane_layer_rc.tcl

@@ -1,0 +1,39 @@
+# DESIGN
+export PLATFORM = asap7
+export DESIGN_NAME = kkr_tile
+export DESIGN_NICKNAME = kkr_tile
+
+# SYNTHESIS
+export VERILOG_FILES = $(KKR_RTL_FILES)
+export SDC_FILE = flow/sdc/kkr_tile.flow.sdc
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = flow/scripts/synth.tcl
+export SYNTH_KEEP_MODULES = kkr_log kkr_hilbert kkr_phasor kkr_carrier
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ASAP7_USE_VT = LVT RVT
+export CORNER = WC
+export DFF_LIB_FILE = $(firstword $(WC_NLDM_DFF_LIB_FILE))
+export ABC_CLOCK_PERIOD_IN_PS = 888.8
+
+# FLOORPLAN
+# The side follows from the synthesized area, grown by 1.3 for scan, clock tree and
+# repair, at 58% utilization of the routed tile.
+export TILE_UTILIZATION = 58
+export TILE_AREA_GROWTH = 1.3
+export TILE_CORE_MARGIN = 1.08
+export TILE_GRID = 2.16
+-include $(WORK_HOME)/floorplan.mk
+export FOOTPRINT_TCL = flow/scripts/tile_pins.tcl
+export POST_FLOORPLAN_TCL = flow/scripts/scan_swap.tcl
+export PDN_TCL = flow/scripts/tile_pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# PLACEMENT
+export PLACE_DENSITY_LB_ADDON = 0.2
+export POST_GLOBAL_PLACE_TCL = flow/scripts/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = flow/scripts/supply_connect.tcl
+export SCAN_CHAINS = core_clk 8
+export SCAN_FIRST_CHAIN = 0
+export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L

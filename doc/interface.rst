@@ -172,8 +172,8 @@ smp_data     48      in     the tile's six samples, lane i in bits 8i+7 to 8i
 log_data     60      out    the six log values from the log output register
 halo_past    10 H    in     position p (1 to H) in bits 10p-1 to 10p-10, sample 6k-p
 halo_next    10 H    in     position q (0 to H-1) in bits 10q+9 to 10q, sample 6k+6+q
-cfg_amp      15      in     amplitude in use, units of 2^-11
-cfg_lsb      1       in     conjugate the field
+cfg_amp      15      in     amplitude, units of 2^-11, registered in the tile
+cfg_lsb      1       in     conjugate the field, registered in the tile
 fld_valid    1       out    the tile's field samples are valid
 fld_i, fld_q 60 each out    field of lane i in bits 10i+9 to 10i
 stat_sat     1       out    a field sample of the valid output cycle was clamped

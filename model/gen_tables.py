@@ -8,13 +8,23 @@ import kkr_tables
 
 
 def rows(name, table, width):
-    lines = [f"  localparam logic signed [{width - 1}:0] {name} [{len(table)}][3] = '{{"]
-    for index, (c0, c1, c2) in enumerate(table):
-        end = "," if index < len(table) - 1 else ""
-        lines.append(f"    '{{{c0}, {c1}, {c2}}}{end}")
-    lines.append("  };")
+    """A table as a function of segment and term (0 to 2), since Icarus Verilog takes no
+    unpacked-array parameters."""
+    lines = [
+        f"  function automatic logic signed [{width - 1}:0] {name}(int segment, int term);",
+        f"    logic signed [{width - 1}:0] value;",
+        "    case (segment * 3 + term)",
+    ]
+    for index, row in enumerate(table):
+        for term, coefficient in enumerate(row):
+            lines.append(f"      {index * 3 + term}: value = {coefficient};")
+    lines += [
+        "      default: value = '0;",
+        "    endcase",
+        "    return value;",
+        "  endfunction",
+    ]
     return lines
-
 
 
 def main():
@@ -30,11 +40,11 @@ def main():
         f"  localparam int SQRT3_HALF_Q10 = {kkr_tables.SQRT3_HALF_Q10};",
         "",
     ]
-    lines += rows("LOG_COEF", kkr_tables.log_table(), 24)
+    lines += rows("log_coef", kkr_tables.log_table(), 24)
     lines.append("")
-    lines += rows("EXP_COEF", kkr_tables.exp_table(), 26)
+    lines += rows("exp_coef", kkr_tables.exp_table(), 26)
     lines.append("")
-    lines += rows("SINE_COEF", kkr_tables.sine_table(), 28)
+    lines += rows("sine_coef", kkr_tables.sine_table(), 28)
     lines += [
         "",
         "  // Hilbert taps C[k] for odd k, index (k-1)/2",

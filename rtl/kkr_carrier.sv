@@ -51,6 +51,9 @@ module kkr_carrier
   logic [1:0] stage_valid;               // edges 18 and 19
   logic [1:0] stage_clk;
   logic       lsb;
+  logic                           lsb_hold;
+  logic signed [REAL_WIDTH-1:0]   amplitude;
+  logic signed [SCALED_WIDTH-1:0] amplitude_root;
   logic [LANES*2-1:0] overflow;
 
   assign reset = !core_rst_n;
@@ -82,13 +85,21 @@ module kkr_carrier
     .gated_clk   (stage_clk[1])
   );
 
+  // CONFIGURATION REGISTER
+  // The spine's last configuration stage sits here, so that the carrier's first stage
+  // starts from a flop and 887 A is formed a cycle ahead, where it has a whole period.
+  always_ff @(posedge core_clk) begin
+    amplitude <= signed'(REAL_WIDTH'({cfg_amp, AMP_SHIFT'(0)}));
+    amplitude_root <= SCALED_WIDTH'(SQRT3_HALF_Q10) * SCALED_WIDTH'({cfg_amp, AMP_SHIFT'(0)});
+    lsb_hold <= cfg_lsb;
+  end
+
   always_ff @(posedge stage_clk[0])
-    lsb <= cfg_lsb;
+    lsb <= lsb_hold;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic signed [PRODUCT_WIDTH-1:0] in_phase;
     logic signed [PRODUCT_WIDTH-1:0] quadrature;
-    logic signed [REAL_WIDTH-1:0]    amplitude;
     logic signed [REAL_WIDTH-1:0]    real_value;
     logic signed [REAL_WIDTH-1:0]    imag_value;
     logic signed [REAL_WIDTH-1:0]    real_first_next;
@@ -114,7 +125,6 @@ module kkr_carrier
     assign quadrature = product_q[lane*PRODUCT_WIDTH +: PRODUCT_WIDTH];
 
     // CARRIER AMPLITUDE, EDGE 18
-    assign amplitude = signed'(REAL_WIDTH'({cfg_amp, AMP_SHIFT'(0)}));
     assign real_value = REAL_WIDTH'(in_phase) - amplitude;
     assign imag_value = REAL_WIDTH'(quadrature);
 
@@ -125,9 +135,8 @@ module kkr_carrier
       assign imag_second_next = '0;
     end else begin : g_rotated
       logic signed [SCALED_WIDTH-1:0] phase_term;
-      logic signed [SCALED_WIDTH-1:0] amplitude_term;
       logic signed [SCALED_WIDTH-1:0] quadrature_term;
-      logic [8:0][SCALED_WIDTH-1:0]   real_rows;
+      logic [5:0][SCALED_WIDTH-1:0]   real_rows;
       logic [4:0][SCALED_WIDTH-1:0]   imag_rows;
       logic [SCALED_WIDTH-1:0]        real_sum_row;
       logic [SCALED_WIDTH-1:0]        real_carry_row;
@@ -137,21 +146,17 @@ module kkr_carrier
       logic signed [SCALED_WIDTH-1:0] imag_scaled;
 
       // ROOT CONSTANT 887 = 1024 - 128 - 8 - 1
-      // 887 X is formed from I0 and A directly, to keep the amplitude subtraction off
-      // the path. A negated row enters inverted, and its +1 joins the constant row.
+      // 887 X is formed as 887 I0 - 887 A, to keep the amplitude subtraction off the
+      // path. A negated row enters inverted, and its +1 joins the constant row.
       assign phase_term = SCALED_WIDTH'(in_phase);
-      assign amplitude_term = SCALED_WIDTH'(amplitude);
       assign quadrature_term = SCALED_WIDTH'(quadrature);
 
       assign real_rows[0] = phase_term <<< 10;
       assign real_rows[1] = ~(phase_term <<< 7);
       assign real_rows[2] = ~(phase_term <<< 3);
       assign real_rows[3] = ~phase_term;
-      assign real_rows[4] = ~(amplitude_term <<< 10);
-      assign real_rows[5] = amplitude_term <<< 7;
-      assign real_rows[6] = amplitude_term <<< 3;
-      assign real_rows[7] = amplitude_term;
-      assign real_rows[8] = SCALED_WIDTH'(4);
+      assign real_rows[4] = ~amplitude_root;
+      assign real_rows[5] = SCALED_WIDTH'(4);
 
       assign imag_rows[0] = quadrature_term <<< 10;
       assign imag_rows[1] = ~(quadrature_term <<< 7);
@@ -161,7 +166,7 @@ module kkr_carrier
 
       kkr_csa_tree #(
         .WIDTH (SCALED_WIDTH),
-        .ROWS  (9)
+        .ROWS  (6)
       ) u_real_tree (
         .rows  (real_rows),
         .sum   (real_sum_row),

@@ -89,7 +89,7 @@ module kkr_log
     end
 
     // SEGMENT SELECT AND INNER TERM
-    assign inner_full = LOG_COEF[segment][1] + LOG_COEF[segment][2] * signed'({1'b0, segment_offset});
+    assign inner_full = log_coef(segment, 1) + log_coef(segment, 2) * signed'({1'b0, segment_offset});
 
     always_ff @(posedge inner_clk) begin
       inner_exponent <= segment_exponent;
@@ -100,7 +100,7 @@ module kkr_log
 
     // QUADRATIC AND ROUNDING
     assign log_sum = SUM_WIDTH'(inner_exponent * LN2_Q20)
-                   + SUM_WIDTH'(LOG_COEF[inner_segment][0])
+                   + SUM_WIDTH'(log_coef(inner_segment, 0))
                    + SUM_WIDTH'(inner_offset * inner)
                    + SUM_WIDTH'(1 << (ROUND_SHIFT - 1));
 

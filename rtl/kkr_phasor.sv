@@ -22,6 +22,9 @@ module kkr_phasor
   localparam int SPLIT = 5;              // low bits of the trig value in the second partial product
   localparam int PARTIAL_WIDTH = MAG_WIDTH + SPLIT;
   localparam int EXP_SEGMENTS = 12;
+  localparam int OUTER_ROWS = 8;
+  localparam int SINE_SUM_WIDTH = 27;
+  localparam int EXP_SUM_WIDTH = 25;
   localparam int SINE_SHIFT = 16;
   localparam int EXP_SHIFT = 14;
 
@@ -31,25 +34,29 @@ module kkr_phasor
     coefficient = '0;
     for (int index = 0; index < EXP_SEGMENTS; index++)
       if (segment == 4'(index))
-        coefficient = EXP_COEF[index][term];
+        coefficient = exp_coef(index, term);
     return coefficient;
   endfunction
 
   // QUADRATIC IN HORNER FORM
   function automatic logic [INNER_WIDTH-1:0] sine_inner(logic [ARGUMENT_WIDTH-1:0] argument);
     logic signed [27:0] value;
-    value = SINE_COEF[argument[9:6]][1]
-          + SINE_COEF[argument[9:6]][2] * signed'({1'b0, argument[5:0]});
+    value = sine_coef(argument[9:6], 1)
+          + sine_coef(argument[9:6], 2) * signed'({1'b0, argument[5:0]});
     return value[INNER_WIDTH-1:0];
   endfunction
 
-  function automatic logic [ROUNDED_WIDTH-1:0] sine_rounded(logic [ARGUMENT_WIDTH-1:0] argument,
-                                                            logic [INNER_WIDTH-1:0] inner);
-    logic [26:0] value;
-    value = 27'(SINE_COEF[argument[9:6]][0])
-          + 27'(argument[5:0] * inner)
-          + 27'(1 << (SINE_SHIFT - 1));
-    return value[SINE_SHIFT +: ROUNDED_WIDTH];
+  // OUTER TERM ROWS
+  // c0 + d inner + half an LSB, as rows for a carry-save tree: the sum is taken modulo
+  // 2^27 (sine) or 2^25 (exponential), as in the single-adder form.
+  function automatic logic [OUTER_ROWS-1:0][SINE_SUM_WIDTH-1:0] sine_rows(logic [ARGUMENT_WIDTH-1:0] argument,
+                                                                          logic [INNER_WIDTH-1:0] inner);
+    logic [OUTER_ROWS-1:0][SINE_SUM_WIDTH-1:0] rows;
+    rows[0] = SINE_SUM_WIDTH'(sine_coef(argument[9:6], 0));
+    rows[1] = SINE_SUM_WIDTH'(1 << (SINE_SHIFT - 1));
+    for (int bit_index = 0; bit_index < 6; bit_index++)
+      rows[2 + bit_index] = argument[bit_index] ? SINE_SUM_WIDTH'(inner) << bit_index : '0;
+    return rows;
   endfunction
 
   function automatic logic [INNER_WIDTH-1:0] exp_inner(logic [LOG_WIDTH-1:0] log_value);
@@ -59,13 +66,14 @@ module kkr_phasor
     return value[INNER_WIDTH-1:0];
   endfunction
 
-  function automatic logic [ROUNDED_WIDTH-1:0] exp_rounded(logic [LOG_WIDTH-1:0] log_value,
-                                                           logic [INNER_WIDTH-1:0] inner);
-    logic [24:0] value;
-    value = 25'(exp_coefficient(log_value[9:6], 0))
-          + 25'(log_value[5:0] * inner)
-          + 25'(1 << (EXP_SHIFT - 1));
-    return value[EXP_SHIFT +: ROUNDED_WIDTH];
+  function automatic logic [OUTER_ROWS-1:0][EXP_SUM_WIDTH-1:0] exp_rows(logic [LOG_WIDTH-1:0] log_value,
+                                                                        logic [INNER_WIDTH-1:0] inner);
+    logic [OUTER_ROWS-1:0][EXP_SUM_WIDTH-1:0] rows;
+    rows[0] = EXP_SUM_WIDTH'(exp_coefficient(log_value[9:6], 0));
+    rows[1] = EXP_SUM_WIDTH'(1 << (EXP_SHIFT - 1));
+    for (int bit_index = 0; bit_index < 6; bit_index++)
+      rows[2 + bit_index] = log_value[bit_index] ? EXP_SUM_WIDTH'(inner) << bit_index : '0;
+    return rows;
   endfunction
 
   logic reset;
@@ -115,10 +123,26 @@ module kkr_phasor
     logic [INNER_WIDTH-1:0]    table_exp_inner;
     logic [1:0]                table_negative;
 
+    logic [SINE_SUM_WIDTH-1:0] cos_sum_next;
+    logic [SINE_SUM_WIDTH-1:0] cos_carry_next;
+    logic [SINE_SUM_WIDTH-1:0] sin_sum_next;
+    logic [SINE_SUM_WIDTH-1:0] sin_carry_next;
+    logic [EXP_SUM_WIDTH-1:0]  exp_sum_next;
+    logic [EXP_SUM_WIDTH-1:0]  exp_carry_next;
+    logic [SINE_SUM_WIDTH-1:0] cos_sum;
+    logic [SINE_SUM_WIDTH-1:0] cos_carry;
+    logic [SINE_SUM_WIDTH-1:0] sin_sum;
+    logic [SINE_SUM_WIDTH-1:0] sin_carry;
+    logic [EXP_SUM_WIDTH-1:0]  exp_sum;
+    logic [EXP_SUM_WIDTH-1:0]  exp_carry;
+    logic                      magnitude_over;
+
+    logic [SINE_SUM_WIDTH-1:0] cos_total;
+    logic [SINE_SUM_WIDTH-1:0] sin_total;
+    logic [EXP_SUM_WIDTH-1:0]  exp_total;
     logic [ROUNDED_WIDTH-1:0]  rounded_cos;
     logic [ROUNDED_WIDTH-1:0]  rounded_sin;
     logic [ROUNDED_WIDTH-1:0]  rounded_magnitude;
-    logic                      magnitude_over;
     logic [1:0]                rounded_negative;
 
     logic [MAG_WIDTH-1:0]      magnitude;
@@ -154,16 +178,53 @@ module kkr_phasor
       table_negative[1] <= phase[PHASE_WIDTH-1];
     end
 
-    // OUTER TERMS AND ROUNDING, EDGE 14
+    // OUTER TERMS IN CARRY-SAVE FORM, EDGE 14
+    kkr_csa_tree #(
+      .WIDTH (SINE_SUM_WIDTH),
+      .ROWS  (OUTER_ROWS)
+    ) u_cos_tree (
+      .rows  (sine_rows(table_cos_argument, table_cos_inner)),
+      .sum   (cos_sum_next),
+      .carry (cos_carry_next)
+    );
+
+    kkr_csa_tree #(
+      .WIDTH (SINE_SUM_WIDTH),
+      .ROWS  (OUTER_ROWS)
+    ) u_sin_tree (
+      .rows  (sine_rows(table_sin_argument, table_sin_inner)),
+      .sum   (sin_sum_next),
+      .carry (sin_carry_next)
+    );
+
+    kkr_csa_tree #(
+      .WIDTH (EXP_SUM_WIDTH),
+      .ROWS  (OUTER_ROWS)
+    ) u_exp_tree (
+      .rows  (exp_rows(table_log, table_exp_inner)),
+      .sum   (exp_sum_next),
+      .carry (exp_carry_next)
+    );
+
     always_ff @(posedge stage_clk[1]) begin
-      rounded_cos <= sine_rounded(table_cos_argument, table_cos_inner);
-      rounded_sin <= sine_rounded(table_sin_argument, table_sin_inner);
-      rounded_magnitude <= exp_rounded(table_log, table_exp_inner);
+      cos_sum <= cos_sum_next;
+      cos_carry <= cos_carry_next;
+      sin_sum <= sin_sum_next;
+      sin_carry <= sin_carry_next;
+      exp_sum <= exp_sum_next;
+      exp_carry <= exp_carry_next;
       magnitude_over <= table_log[9] & table_log[8];
       rounded_negative <= table_negative;
     end
 
-    // CLAMP, EDGE 15
+    // ROUNDING AND CLAMP, EDGE 15
+    assign cos_total = cos_sum + cos_carry;
+    assign sin_total = sin_sum + sin_carry;
+    assign exp_total = exp_sum + exp_carry;
+    assign rounded_cos = cos_total[SINE_SHIFT +: ROUNDED_WIDTH];
+    assign rounded_sin = sin_total[SINE_SHIFT +: ROUNDED_WIDTH];
+    assign rounded_magnitude = exp_total[EXP_SHIFT +: ROUNDED_WIDTH];
+
     always_ff @(posedge stage_clk[2]) begin
       magnitude <= rounded_magnitude[MAG_WIDTH-1:0] | {MAG_WIDTH{rounded_magnitude[MAG_WIDTH] | magnitude_over}};
       cos_value <= rounded_cos[MAG_WIDTH-1:0] | {MAG_WIDTH{rounded_cos[MAG_WIDTH]}};

@@ -112,17 +112,12 @@ module kkr_spine
   end
 
   // CONFIGURATION BROADCAST
-  // Two registers, so that the tile's carrier stage, loading at edge 18 of a cycle,
-  // sees the amplitude and sideband as they stood just after edge 15.
-
-  logic [AMP_WIDTH-1:0] amp_hold;
-  logic                 lsb_hold;
-
+  // One register here and one in each tile's carrier, so that the carrier stage,
+  // loading at edge 18 of a cycle, sees the amplitude and sideband as they stood just
+  // after edge 15.
   always_ff @(posedge core_clk) begin
-    amp_hold <= amp_use;
-    lsb_hold <= lsb;
-    cfg_amp <= amp_hold;
-    cfg_lsb <= lsb_hold;
+    cfg_amp <= amp_use;
+    cfg_lsb <= lsb;
   end
 
   // FIELD TRANSPORT

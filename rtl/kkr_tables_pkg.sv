@@ -4,46 +4,125 @@ package kkr_tables_pkg;
   localparam int LN2_Q20 = 726817;
   localparam int SQRT3_HALF_Q10 = 887;
 
-  localparam logic signed [23:0] LOG_COEF [4][3] = '{
-    '{168, 8119, -26},
-    '{234074, 6514, -17},
-    '{425216, 5438, -12},
-    '{586835, 4666, -9}
-  };
+  function automatic logic signed [23:0] log_coef(int segment, int term);
+    logic signed [23:0] value;
+    case (segment * 3 + term)
+      0: value = 168;
+      1: value = 8119;
+      2: value = -26;
+      3: value = 234074;
+      4: value = 6514;
+      5: value = -17;
+      6: value = 425216;
+      7: value = 5438;
+      8: value = -12;
+      9: value = 586835;
+      10: value = 4666;
+      11: value = -9;
+      default: value = '0;
+    endcase
+    return value;
+  endfunction
 
-  localparam logic signed [25:0] EXP_COEF [12][3] = '{
-    '{1048714, 4069, 9},
-    '{1346576, 5225, 12},
-    '{1729037, 6709, 15},
-    '{2220128, 8614, 19},
-    '{2850701, 11060, 25},
-    '{3660372, 14202, 32},
-    '{4700011, 18236, 41},
-    '{6034933, 23415, 52},
-    '{7749008, 30066, 67},
-    '{9949923, 38605, 86},
-    '{12775954, 49570, 110},
-    '{16404649, 63649, 142}
-  };
+  function automatic logic signed [25:0] exp_coef(int segment, int term);
+    logic signed [25:0] value;
+    case (segment * 3 + term)
+      0: value = 1048714;
+      1: value = 4069;
+      2: value = 9;
+      3: value = 1346576;
+      4: value = 5225;
+      5: value = 12;
+      6: value = 1729037;
+      7: value = 6709;
+      8: value = 15;
+      9: value = 2220128;
+      10: value = 8614;
+      11: value = 19;
+      12: value = 2850701;
+      13: value = 11060;
+      14: value = 25;
+      15: value = 3660372;
+      16: value = 14202;
+      17: value = 32;
+      18: value = 4700011;
+      19: value = 18236;
+      20: value = 41;
+      21: value = 6034933;
+      22: value = 23415;
+      23: value = 52;
+      24: value = 7749008;
+      25: value = 30066;
+      26: value = 67;
+      27: value = 9949923;
+      28: value = 38605;
+      29: value = 86;
+      30: value = 12775954;
+      31: value = 49570;
+      32: value = 110;
+      33: value = 16404649;
+      34: value = 63649;
+      35: value = 142;
+      default: value = '0;
+    endcase
+    return value;
+  endfunction
 
-  localparam logic signed [27:0] SINE_COEF [16][3] = '{
-    '{50991, 103039, -4},
-    '{6628565, 102535, -12},
-    '{13142302, 101043, -19},
-    '{19529471, 98578, -27},
-    '{25728561, 95164, -34},
-    '{31679870, 90833, -41},
-    '{37326085, 85628, -47},
-    '{42612830, 79598, -53},
-    '{47489190, 72801, -58},
-    '{51908203, 65303, -63},
-    '{55827311, 57177, -68},
-    '{59208772, 48499, -71},
-    '{62020020, 39355, -74},
-    '{64233982, 29832, -77},
-    '{65829335, 20021, -78},
-    '{66790715, 10017, -79}
-  };
+  function automatic logic signed [27:0] sine_coef(int segment, int term);
+    logic signed [27:0] value;
+    case (segment * 3 + term)
+      0: value = 50991;
+      1: value = 103039;
+      2: value = -4;
+      3: value = 6628565;
+      4: value = 102535;
+      5: value = -12;
+      6: value = 13142302;
+      7: value = 101043;
+      8: value = -19;
+      9: value = 19529471;
+      10: value = 98578;
+      11: value = -27;
+      12: value = 25728561;
+      13: value = 95164;
+      14: value = -34;
+      15: value = 31679870;
+      16: value = 90833;
+      17: value = -41;
+      18: value = 37326085;
+      19: value = 85628;
+      20: value = -47;
+      21: value = 42612830;
+      22: value = 79598;
+      23: value = -53;
+      24: value = 47489190;
+      25: value = 72801;
+      26: value = -58;
+      27: value = 51908203;
+      28: value = 65303;
+      29: value = -63;
+      30: value = 55827311;
+      31: value = 57177;
+      32: value = -68;
+      33: value = 59208772;
+      34: value = 48499;
+      35: value = -71;
+      36: value = 62020020;
+      37: value = 39355;
+      38: value = -74;
+      39: value = 64233982;
+      40: value = 29832;
+      41: value = -77;
+      42: value = 65829335;
+      43: value = 20021;
+      44: value = -78;
+      45: value = 66790715;
+      46: value = 10017;
+      47: value = -79;
+      default: value = '0;
+    endcase
+    return value;
+  endfunction
 
   // Hilbert taps C[k] for odd k, index (k-1)/2
   function automatic int hilbert_tap(int length, int index);

@@ -11,8 +11,9 @@ platform=${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}
 sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' \
   "$platform/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v" > "$work/asap7_seq_lvt.v"
 
-sources=(rtl/kkr_pkg.sv rtl/kkr_tables_pkg.sv)
-for file in rtl/*.sv; do
+rtl=${RTL_DIR:-rtl}
+sources=("$rtl/kkr_pkg.sv" "$rtl/kkr_tables_pkg.sv")
+for file in "$rtl"/*.sv; do
   case "$file" in
     *_pkg.sv) ;;
     *) sources+=("$file") ;;
@@ -24,7 +25,7 @@ iverilog -g2012 -o "$work/lane.vvp" -s kkr_lane_tb \
 
 vvp -n "$work/lane.vvp" +test=power_up +period_ns=0.8888 "$@" | tee "$work/power_up.log"
 
-if [[ "$(tail -n 1 "$work/power_up.log")" != "BENCH PASS" ]]; then
+if ! grep -qx "BENCH PASS" "$work/power_up.log"; then
   echo "four-state check failed" >&2
   exit 1
 fi

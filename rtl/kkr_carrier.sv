@@ -53,7 +53,11 @@ module kkr_carrier
   logic       lsb;
   logic                           lsb_hold;
   logic signed [REAL_WIDTH-1:0]   amplitude;
-  logic signed [SCALED_WIDTH-1:0] amplitude_root;
+  logic [3:0][SCALED_WIDTH-1:0]   root_rows;
+  logic [SCALED_WIDTH-1:0]        root_sum_next;
+  logic [SCALED_WIDTH-1:0]        root_carry_next;
+  logic [SCALED_WIDTH-1:0]        root_sum;
+  logic [SCALED_WIDTH-1:0]        root_carry;
   logic [LANES*2-1:0] overflow;
 
   assign reset = !core_rst_n;
@@ -87,10 +91,26 @@ module kkr_carrier
 
   // CONFIGURATION REGISTER
   // The spine's last configuration stage sits here, so that the carrier's first stage
-  // starts from a flop and 887 A is formed a cycle ahead, where it has a whole period.
+  // starts from a flop. 887 A = 1024 A - 128 A - 8 A - A is formed here in carry-save
+  // form, since a full adder after the broadcast wire does not fit the cycle.
+  assign root_rows[0] = SCALED_WIDTH'({cfg_amp, AMP_SHIFT'(0)}) << 10;
+  assign root_rows[1] = ~(SCALED_WIDTH'({cfg_amp, AMP_SHIFT'(0)}) << 7);
+  assign root_rows[2] = ~(SCALED_WIDTH'({cfg_amp, AMP_SHIFT'(0)}) << 3);
+  assign root_rows[3] = ~SCALED_WIDTH'({cfg_amp, AMP_SHIFT'(0)});
+
+  kkr_csa_tree #(
+    .WIDTH (SCALED_WIDTH),
+    .ROWS  (4)
+  ) u_root_tree (
+    .rows  (root_rows),
+    .sum   (root_sum_next),
+    .carry (root_carry_next)
+  );
+
   always_ff @(posedge core_clk) begin
     amplitude <= signed'(REAL_WIDTH'({cfg_amp, AMP_SHIFT'(0)}));
-    amplitude_root <= SCALED_WIDTH'(SQRT3_HALF_Q10) * SCALED_WIDTH'({cfg_amp, AMP_SHIFT'(0)});
+    root_sum <= root_sum_next;
+    root_carry <= root_carry_next;
     lsb_hold <= cfg_lsb;
   end
 
@@ -136,7 +156,7 @@ module kkr_carrier
     end else begin : g_rotated
       logic signed [SCALED_WIDTH-1:0] phase_term;
       logic signed [SCALED_WIDTH-1:0] quadrature_term;
-      logic [5:0][SCALED_WIDTH-1:0]   real_rows;
+      logic [6:0][SCALED_WIDTH-1:0]   real_rows;
       logic [4:0][SCALED_WIDTH-1:0]   imag_rows;
       logic [SCALED_WIDTH-1:0]        real_sum_row;
       logic [SCALED_WIDTH-1:0]        real_carry_row;
@@ -147,7 +167,8 @@ module kkr_carrier
 
       // ROOT CONSTANT 887 = 1024 - 128 - 8 - 1
       // 887 X is formed as 887 I0 - 887 A, to keep the amplitude subtraction off the
-      // path. A negated row enters inverted, and its +1 joins the constant row.
+      // path. A negated row enters inverted, and its +1 joins the constant row. The
+      // registered rows of 887 A sum to 887 A - 3, so their negated pair gives 1 - 887 A.
       assign phase_term = SCALED_WIDTH'(in_phase);
       assign quadrature_term = SCALED_WIDTH'(quadrature);
 
@@ -155,8 +176,9 @@ module kkr_carrier
       assign real_rows[1] = ~(phase_term <<< 7);
       assign real_rows[2] = ~(phase_term <<< 3);
       assign real_rows[3] = ~phase_term;
-      assign real_rows[4] = ~amplitude_root;
-      assign real_rows[5] = SCALED_WIDTH'(4);
+      assign real_rows[4] = ~root_sum;
+      assign real_rows[5] = ~root_carry;
+      assign real_rows[6] = SCALED_WIDTH'(2);
 
       assign imag_rows[0] = quadrature_term <<< 10;
       assign imag_rows[1] = ~(quadrature_term <<< 7);
@@ -166,7 +188,7 @@ module kkr_carrier
 
       kkr_csa_tree #(
         .WIDTH (SCALED_WIDTH),
-        .ROWS  (6)
+        .ROWS  (7)
       ) u_real_tree (
         .rows  (real_rows),
         .sum   (real_sum_row),

@@ -174,8 +174,8 @@ Accuracy
 The model's tests compare its output with a floating-point Kramers-Kronig receiver (FFT
 Hilbert transform, exact log, exponential and trigonometry) on a 16-QAM test signal at a
 carrier-to-signal power ratio of 10 dB. The error vector magnitude of the bit-exact
-field against the floating-point field must be at most -20 dB at N = 31, for the upper
-and for the lower sideband. The model's figures at N = 23, 31 and 47 are kept with the runs.
+field against the floating-point field must be at most -20 dB at every allowed N, and in
+particular at the built N = 23, for the upper and for the lower sideband. The model's figures at N = 23, 31 and 47 are kept with the runs.
 
 Exchange and stream rule
 ------------------------

@@ -5,11 +5,15 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD ?= build/flow
 NUM_CORES ?= 4
 PYTHON_EXE ?= python3
+SLVT_LIMIT_PCT ?= 25
 KKR_RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 
 # The platform overwrites DONT_USE_CELLS, so it goes on make's command line. DFFHQx4
 # is the only flop with Q and has no scan twin, so flops map to DFFHQN instead.
-KKR_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+# Synthesis maps to LVT and RVT only, and SLVT, larger scan flops and clock gates
+# enter through timing repair.
+KKR_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
+KKR_DONT_USE_SYNTH = $(KKR_DONT_USE) SDF* ICG* *_ASAP7_75t_SL
 
 TILE_WORK = $(abspath $(FLOW_BUILD))/tile
 LANE_WORK = $(abspath $(FLOW_BUILD))/lane
@@ -18,10 +22,14 @@ LANE_REPORTS = $(LANE_WORK)/reports/asap7/kkr_lane/base
 STAGE_TIMES = $(abspath $(FLOW_BUILD))/stage_times.txt
 
 FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
-  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(KKR_DONT_USE)' KKR_RTL_FILES='$(KKR_RTL_FILES)'
-TILE_ORFS = $(FLOW_ORFS) DESIGN_CONFIG=flow/tile/config.mk WORK_HOME=$(TILE_WORK)
-LANE_ORFS = $(FLOW_ORFS) DESIGN_CONFIG=flow/lane/config.mk WORK_HOME=$(LANE_WORK) \
+  NUM_CORES=$(NUM_CORES) KKR_RTL_FILES='$(KKR_RTL_FILES)'
+TILE_FLOW = $(FLOW_ORFS) DESIGN_CONFIG=flow/tile/config.mk WORK_HOME=$(TILE_WORK)
+LANE_FLOW = $(FLOW_ORFS) DESIGN_CONFIG=flow/lane/config.mk WORK_HOME=$(LANE_WORK) \
   TILE_VIEWS=$(TILE_WORK)/views
+TILE_ORFS = $(TILE_FLOW) DONT_USE_CELLS='$(KKR_DONT_USE)'
+LANE_ORFS = $(LANE_FLOW) DONT_USE_CELLS='$(KKR_DONT_USE)'
+TILE_SYNTH_ORFS = $(TILE_FLOW) DONT_USE_CELLS='$(KKR_DONT_USE_SYNTH)'
+LANE_SYNTH_ORFS = $(LANE_FLOW) DONT_USE_CELLS='$(KKR_DONT_USE_SYNTH)'
 
 # STAGE HASHES
 # A stage is redone when the content of its inputs changes: each stamp is named by a
@@ -30,14 +38,15 @@ LANE_ORFS = $(FLOW_ORFS) DESIGN_CONFIG=flow/lane/config.mk WORK_HOME=$(LANE_WORK
 stage_hash = $(shell (printf '%s\n' '$(1)'; cat $(2)) | sha1sum | cut -c1-16)
 config_section = $(shell awk '/^# ($(2))$$/ {on = 1} /^$$/ {on = 0} on' $(1) | sha1sum | cut -c1-16)
 
-FLOW_SETTINGS = $(FLOW_HOME) $(KKR_DONT_USE) $(KKR_RTL_FILES)
+FLOW_SETTINGS = $(FLOW_HOME) $(KKR_DONT_USE) $(KKR_DONT_USE_SYNTH) $(KKR_RTL_FILES)
 TILE_SYNTH_HASH := $(call stage_hash,$(FLOW_SETTINGS) $(call config_section,flow/tile/config.mk,DESIGN|SYNTHESIS), \
   $(KKR_RTL_FILES) flow/scripts/synth.tcl flow/scripts/unit_cells.py $(wildcard flow/sdc/kkr_tile.*.sdc))
 TILE_FLOORPLAN_HASH := $(call stage_hash,$(TILE_SYNTH_HASH) $(call config_section,flow/tile/config.mk,FLOORPLAN), \
   flow/scripts/floorplan_size.py flow/scripts/flow_config.py flow/scripts/tile_pins.tcl \
   flow/scripts/scan_swap.tcl flow/scripts/tile_pdn.tcl)
 TILE_PLACE_HASH := $(call stage_hash,$(TILE_FLOORPLAN_HASH) $(call config_section,flow/tile/config.mk,PLACEMENT), \
-  flow/scripts/scan_stitch.tcl flow/scripts/supply_connect.tcl flow/scripts/place_checks.tcl)
+  flow/scripts/scan_stitch.tcl flow/scripts/place_repair.tcl flow/scripts/place_checks.tcl \
+  flow/scripts/vt_share.tcl)
 TILE_ABSTRACT_HASH := $(call stage_hash,$(TILE_PLACE_HASH),flow/scripts/abstract.tcl)
 LANE_SYNTH_HASH := $(call stage_hash,$(FLOW_SETTINGS) $(call config_section,flow/lane/config.mk,DESIGN|SYNTHESIS), \
   $(KKR_RTL_FILES) flow/scripts/synth.tcl flow/scripts/unit_cells.py $(wildcard flow/sdc/kkr_lane.*.sdc))
@@ -47,7 +56,8 @@ LANE_FLOORPLAN_HASH := $(call stage_hash,$(LANE_SYNTH_HASH) $(TILE_ABSTRACT_HASH
   flow/scripts/lane_macros.tcl flow/scripts/scan_swap.tcl flow/scripts/lane_pdn.tcl \
   flow/scripts/lane_bumps.tcl)
 LANE_PLACE_HASH := $(call stage_hash,$(LANE_FLOORPLAN_HASH) $(call config_section,flow/lane/config.mk,PLACEMENT), \
-  flow/scripts/scan_stitch.tcl flow/scripts/supply_connect.tcl flow/scripts/place_checks.tcl)
+  flow/scripts/scan_stitch.tcl flow/scripts/supply_connect.tcl flow/scripts/place_checks.tcl \
+  flow/scripts/vt_share.tcl)
 LANE_GRT_HASH := $(call stage_hash,$(LANE_PLACE_HASH),flow/scripts/lane_grt.tcl)
 
 TILE_SYNTH_STAMP = $(TILE_WORK)/stamps/synth-$(TILE_SYNTH_HASH)
@@ -76,7 +86,7 @@ endef
 tile-synth: $(TILE_SYNTH_STAMP)
 $(TILE_SYNTH_STAMP):
 	$(stage_start)
-	$(TILE_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	$(TILE_SYNTH_ORFS) do-yosys-canonicalize do-yosys do-1_synth
 	$(call stage_done,tile-synth)
 
 tile-floorplan: $(TILE_FLOORPLAN_STAMP)
@@ -93,6 +103,8 @@ $(TILE_PLACE_STAMP): | $(TILE_FLOORPLAN_STAMP)
 	$(stage_start)
 	$(TILE_ORFS) do-place
 	$(TILE_ORFS) run RUN_SCRIPT=flow/scripts/place_checks.tcl RUN_LOG_NAME_STEM=3_6_place_checks
+	$(TILE_ORFS) run RUN_SCRIPT=flow/scripts/vt_share.tcl RUN_LOG_NAME_STEM=3_7_vt_share \
+	  VT_SHARE_ODB=3_place.odb SLVT_LIMIT_PCT=$(SLVT_LIMIT_PCT)
 	$(call stage_done,tile-place)
 
 tile-abstract: $(TILE_ABSTRACT_STAMP)
@@ -111,7 +123,7 @@ $(TILE_ABSTRACT_STAMP): | $(TILE_PLACE_STAMP)
 lane-synth: $(LANE_SYNTH_STAMP)
 $(LANE_SYNTH_STAMP):
 	$(stage_start)
-	$(LANE_ORFS) KKR_STAGE=synth do-yosys-canonicalize do-yosys
+	$(LANE_SYNTH_ORFS) KKR_STAGE=synth do-yosys-canonicalize do-yosys
 	$(call stage_done,lane-synth)
 
 lane-floorplan: $(LANE_FLOORPLAN_STAMP)
@@ -129,6 +141,8 @@ $(LANE_PLACE_STAMP): | $(LANE_FLOORPLAN_STAMP)
 	$(stage_start)
 	$(LANE_ORFS) do-place
 	$(LANE_ORFS) run RUN_SCRIPT=flow/scripts/place_checks.tcl RUN_LOG_NAME_STEM=3_6_place_checks
+	$(LANE_ORFS) run RUN_SCRIPT=flow/scripts/vt_share.tcl RUN_LOG_NAME_STEM=3_7_vt_share \
+	  VT_SHARE_ODB=3_place.odb SLVT_LIMIT_PCT=$(SLVT_LIMIT_PCT)
 	$(call stage_done,lane-place)
 
 lane-grt: $(LANE_GRT_STAMP)

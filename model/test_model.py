@@ -11,7 +11,6 @@ from kkr_model import LANES, SAMPLES, TILES
 
 LENGTHS = (23, 31, 47)
 EVM_LIMIT_DB = -20.0
-EVM_LIMIT_LENGTH = 31
 
 
 def random_cycles(rng, count, valid_share=0.7):
@@ -386,10 +385,12 @@ class AccuracyTest(unittest.TestCase):
             self.assertLess(self.figures[sideband, "reference"], -15.0, sideband)
 
     def test_upper_sideband(self):
-        self.assertLessEqual(self.figures["upper", EVM_LIMIT_LENGTH], EVM_LIMIT_DB)
+        for length in LENGTHS:
+            self.assertLessEqual(self.figures["upper", length], EVM_LIMIT_DB, length)
 
     def test_lower_sideband(self):
-        self.assertLessEqual(self.figures["lower", EVM_LIMIT_LENGTH], EVM_LIMIT_DB)
+        for length in LENGTHS:
+            self.assertLessEqual(self.figures["lower", length], EVM_LIMIT_DB, length)
 
 
 if __name__ == "__main__":

@@ -16,6 +16,16 @@ sdc = ["flow/sdc/kkr_lane.func.sdc"]
 name = "shift"
 sdc = ["flow/sdc/kkr_lane.shift.sdc"]
 
+# PORT BUDGETS
+# Neighbouring blocks drive every pin with a BUFx4 and load each output with about 5 fF.
+# The sample, field and register ports have budgets of their own.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.250]
+output_ns = [0.0, 0.250]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
 # HARDENED TILE
 [[macro]]
 name = "kkr_tile"

@@ -13,10 +13,11 @@ export SYNTH_BLACKBOXES = kkr_tile
 export SYNTH_KEEP_MODULES = kkr_spine kkr_amp_est kkr_regs
 export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =
-export ASAP7_USE_VT = LVT RVT
+export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 export DFF_LIB_FILE = $(firstword $(WC_NLDM_DFF_LIB_FILE))
-export ABC_CLOCK_PERIOD_IN_PS = 888.8
+# ABC maps against the logic's share of the period, as in the tile.
+export ABC_CLOCK_PERIOD_IN_PS = 620
 
 # TILE VIEWS
 # From the netlist onwards the tile is a macro with the placed tile's abstract.

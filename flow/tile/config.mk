@@ -11,10 +11,13 @@ export SYNTH_SCRIPT = flow/scripts/synth.tcl
 export SYNTH_KEEP_MODULES = kkr_log kkr_hilbert kkr_phasor kkr_carrier
 export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =
-export ASAP7_USE_VT = LVT RVT
+export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 export DFF_LIB_FILE = $(firstword $(WC_NLDM_DFF_LIB_FILE))
-export ABC_CLOCK_PERIOD_IN_PS = 888.8
+# ABC maps against the logic's share of the period, not the whole of it: 888.8 ps less
+# 27 uncertainty, about 90 clock-to-output and 25 setup of a scan flop, 5% derate and
+# about 15% for wires and buffers at placement.
+export ABC_CLOCK_PERIOD_IN_PS = 620
 
 # FLOORPLAN
 # The side follows from the synthesized area, grown by 1.3 for scan, clock tree and
@@ -33,7 +36,7 @@ export MAX_ROUTING_LAYER = M6
 # PLACEMENT
 export PLACE_DENSITY_LB_ADDON = 0.2
 export POST_GLOBAL_PLACE_TCL = flow/scripts/scan_stitch.tcl
-export POST_DETAIL_PLACE_TCL = flow/scripts/supply_connect.tcl
+export POST_DETAIL_PLACE_TCL = flow/scripts/place_repair.tcl
 export SCAN_CHAINS = core_clk 8
 export SCAN_FIRST_CHAIN = 0
 export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L

@@ -24,11 +24,17 @@ STAGE_TIMES = $(abspath $(FLOW_BUILD))/stage_times.txt
 FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
   NUM_CORES=$(NUM_CORES) KKR_RTL_FILES='$(KKR_RTL_FILES)'
 TILE_FLOW = $(FLOW_ORFS) DESIGN_CONFIG=flow/tile/config.mk WORK_HOME=$(TILE_WORK)
+# The lane is placed against the placed tile's views until the tile is finished.
+LANE_TILE_VIEWS ?= views_placed
 LANE_FLOW = $(FLOW_ORFS) DESIGN_CONFIG=flow/lane/config.mk WORK_HOME=$(LANE_WORK) \
-  TILE_VIEWS=$(TILE_WORK)/views
+  TILE_VIEWS=$(TILE_WORK)/$(LANE_TILE_VIEWS)
 TILE_ORFS = $(TILE_FLOW) DONT_USE_CELLS='$(KKR_DONT_USE)'
 LANE_ORFS = $(LANE_FLOW) DONT_USE_CELLS='$(KKR_DONT_USE)'
 TILE_SYNTH_ORFS = $(TILE_FLOW) DONT_USE_CELLS='$(KKR_DONT_USE_SYNTH)'
+# From the clock tree on, repair sees the slow corner for setup and the fast for hold.
+TWO_CORNERS = CORNERS='slow fast' SLOW_LIB_FILES='$$(WC_NLDM_LIB_FILES) $$(ADDITIONAL_SLOW_LIBS)' \
+  FAST_LIB_FILES='$$(BC_NLDM_LIB_FILES) $$(ADDITIONAL_FAST_LIBS)'
+TILE_BACKEND_ORFS = $(TILE_ORFS) $(TWO_CORNERS)
 LANE_SYNTH_ORFS = $(LANE_FLOW) DONT_USE_CELLS='$(KKR_DONT_USE_SYNTH)'
 
 # STAGE HASHES
@@ -48,9 +54,14 @@ TILE_PLACE_HASH := $(call stage_hash,$(TILE_FLOORPLAN_HASH) $(call config_sectio
   flow/scripts/scan_stitch.tcl flow/scripts/place_repair.tcl flow/scripts/place_checks.tcl \
   flow/scripts/vt_share.tcl)
 TILE_ABSTRACT_HASH := $(call stage_hash,$(TILE_PLACE_HASH),flow/scripts/abstract.tcl)
+TILE_CTS_HASH := $(call stage_hash,$(TILE_PLACE_HASH) $(call config_section,flow/tile/config.mk,CLOCK TREE), \
+  flow/scripts/cts_wire.tcl flow/scripts/cts_repair.tcl)
+TILE_ROUTE_HASH := $(call stage_hash,$(TILE_CTS_HASH) $(call config_section,flow/tile/config.mk,ROUTING))
+TILE_FINAL_HASH := $(call stage_hash,$(TILE_ROUTE_HASH) $(call config_section,flow/tile/config.mk,FINISH))
+TILE_FINAL_VIEWS_HASH := $(call stage_hash,$(TILE_FINAL_HASH),flow/scripts/abstract.tcl)
 LANE_SYNTH_HASH := $(call stage_hash,$(FLOW_SETTINGS) $(call config_section,flow/lane/config.mk,DESIGN|SYNTHESIS), \
   $(KKR_RTL_FILES) flow/scripts/synth.tcl flow/scripts/unit_cells.py $(wildcard flow/sdc/kkr_lane.*.sdc))
-LANE_FLOORPLAN_HASH := $(call stage_hash,$(LANE_SYNTH_HASH) $(TILE_ABSTRACT_HASH) \
+LANE_FLOORPLAN_HASH := $(call stage_hash,$(LANE_SYNTH_HASH) $(TILE_ABSTRACT_HASH) $(LANE_TILE_VIEWS) \
   $(call config_section,flow/lane/config.mk,TILE VIEWS|FLOORPLAN), \
   flow/scripts/floorplan_size.py flow/scripts/flow_config.py flow/scripts/lane_pins.tcl \
   flow/scripts/lane_macros.tcl flow/scripts/scan_swap.tcl flow/scripts/lane_pdn.tcl \
@@ -64,6 +75,10 @@ TILE_SYNTH_STAMP = $(TILE_WORK)/stamps/synth-$(TILE_SYNTH_HASH)
 TILE_FLOORPLAN_STAMP = $(TILE_WORK)/stamps/floorplan-$(TILE_FLOORPLAN_HASH)
 TILE_PLACE_STAMP = $(TILE_WORK)/stamps/place-$(TILE_PLACE_HASH)
 TILE_ABSTRACT_STAMP = $(TILE_WORK)/stamps/abstract-$(TILE_ABSTRACT_HASH)
+TILE_CTS_STAMP = $(TILE_WORK)/stamps/cts-$(TILE_CTS_HASH)
+TILE_ROUTE_STAMP = $(TILE_WORK)/stamps/route-$(TILE_ROUTE_HASH)
+TILE_FINAL_STAMP = $(TILE_WORK)/stamps/final-$(TILE_FINAL_HASH)
+TILE_FINAL_VIEWS_STAMP = $(TILE_WORK)/stamps/finalviews-$(TILE_FINAL_VIEWS_HASH)
 LANE_SYNTH_STAMP = $(LANE_WORK)/stamps/synth-$(LANE_SYNTH_HASH)
 LANE_FLOORPLAN_STAMP = $(LANE_WORK)/stamps/floorplan-$(LANE_FLOORPLAN_HASH)
 LANE_PLACE_STAMP = $(LANE_WORK)/stamps/place-$(LANE_PLACE_HASH)
@@ -79,7 +94,7 @@ define stage_done
 @mv $@.start $@
 endef
 
-.PHONY: tile-synth tile-floorplan tile-place tile-abstract
+.PHONY: tile-synth tile-floorplan tile-place tile-abstract tile-cts tile-route tile-final tile-views
 .PHONY: lane-synth lane-floorplan lane-place lane-grt
 
 # TILE
@@ -111,12 +126,48 @@ tile-abstract: $(TILE_ABSTRACT_STAMP)
 $(TILE_ABSTRACT_STAMP): | $(TILE_PLACE_STAMP)
 	$(stage_start)
 	$(TILE_ORFS) run RUN_SCRIPT=flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow \
-	  ABSTRACT_SOURCE=3_place CORNER=WC KKR_VIEW=slow
+	  ABSTRACT_SOURCE=3_place CORNER=WC KKR_VIEW=slow \
+	  KKR_VIEWS=$(TILE_WORK)/views_placed
 	$(TILE_ORFS) run RUN_SCRIPT=flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_fast \
-	  ABSTRACT_SOURCE=3_place CORNER=BC KKR_VIEW=fast
+	  ABSTRACT_SOURCE=3_place CORNER=BC KKR_VIEW=fast \
+	  KKR_VIEWS=$(TILE_WORK)/views_placed
 	$(TILE_ORFS) run RUN_SCRIPT=flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_typical \
-	  ABSTRACT_SOURCE=3_place CORNER=TC KKR_VIEW=typical
+	  ABSTRACT_SOURCE=3_place CORNER=TC KKR_VIEW=typical \
+	  KKR_VIEWS=$(TILE_WORK)/views_placed
 	$(call stage_done,tile-abstract)
+
+tile-cts: $(TILE_CTS_STAMP)
+$(TILE_CTS_STAMP): | $(TILE_PLACE_STAMP)
+	$(stage_start)
+	$(TILE_BACKEND_ORFS) do-cts
+	$(call stage_done,tile-cts)
+
+tile-route: $(TILE_ROUTE_STAMP)
+$(TILE_ROUTE_STAMP): | $(TILE_CTS_STAMP)
+	$(stage_start)
+	$(TILE_BACKEND_ORFS) do-route
+	$(call stage_done,tile-route)
+
+tile-final: $(TILE_FINAL_STAMP)
+$(TILE_FINAL_STAMP): | $(TILE_ROUTE_STAMP)
+	$(stage_start)
+	$(TILE_BACKEND_ORFS) do-finish do-gds
+	$(call stage_done,tile-final)
+
+# Views of the finished tile for the lane, each corner in a session of its own.
+tile-views: $(TILE_FINAL_VIEWS_STAMP)
+$(TILE_FINAL_VIEWS_STAMP): | $(TILE_FINAL_STAMP)
+	$(stage_start)
+	$(TILE_ORFS) run RUN_SCRIPT=flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=final_views_slow \
+	  ABSTRACT_SOURCE=6_final CORNER=WC KKR_VIEW=slow \
+	  KKR_VIEWS=$(TILE_WORK)/views
+	$(TILE_ORFS) run RUN_SCRIPT=flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=final_views_fast \
+	  ABSTRACT_SOURCE=6_final CORNER=BC KKR_VIEW=fast \
+	  KKR_VIEWS=$(TILE_WORK)/views
+	$(TILE_ORFS) run RUN_SCRIPT=flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=final_views_typical \
+	  ABSTRACT_SOURCE=6_final CORNER=TC KKR_VIEW=typical \
+	  KKR_VIEWS=$(TILE_WORK)/views
+	$(call stage_done,tile-views)
 
 # LANE
 # Synthesis sees the tile as a black box from its RTL ports, so it needs no tile views.
@@ -131,7 +182,7 @@ $(LANE_FLOORPLAN_STAMP): | $(LANE_SYNTH_STAMP) $(TILE_ABSTRACT_STAMP)
 	$(stage_start)
 	mkdir -p $(LANE_REPORTS)
 	cd flow/scripts && $(PYTHON_EXE) floorplan_size.py lane --config ../lane/config.mk \
-	  --lef $(TILE_WORK)/views/kkr_tile.lef --output $(LANE_WORK)/floorplan.mk \
+	  --lef $(TILE_WORK)/$(LANE_TILE_VIEWS)/kkr_tile.lef --output $(LANE_WORK)/floorplan.mk \
 	  | tee $(LANE_REPORTS)/floorplan_size.txt
 	$(LANE_ORFS) do-1_synth do-floorplan
 	$(call stage_done,lane-floorplan)

@@ -24,6 +24,8 @@ export ABC_CLOCK_PERIOD_IN_PS = 620
 ifneq ($(KKR_STAGE),synth)
 export ADDITIONAL_LEFS = $(TILE_VIEWS)/kkr_tile.lef
 export ADDITIONAL_LIBS = $(TILE_VIEWS)/kkr_tile_slow.lib
+export ADDITIONAL_SLOW_LIBS = $(TILE_VIEWS)/kkr_tile_slow.lib
+export ADDITIONAL_FAST_LIBS = $(TILE_VIEWS)/kkr_tile_fast.lib
 endif
 
 # FLOORPLAN

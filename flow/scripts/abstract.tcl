@@ -17,12 +17,16 @@ close $sdc
 close $undriven
 read_sdc $::env(OBJECTS_DIR)/abstract.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {[file exists $::env(RESULTS_DIR)/$::env(ABSTRACT_SOURCE).spef]} {
+  read_spef $::env(RESULTS_DIR)/$::env(ABSTRACT_SOURCE).spef
+} else {
+  estimate_parasitics -placement
+}
 
 # VIEWS
 # One corner a session: with several corners loaded, every view would get the slow
 # clock-to-output.
-set views $::env(WORK_HOME)/views
+set views $::env(KKR_VIEWS)
 file mkdir $views
 write_timing_model $views/$::env(DESIGN_NAME)_$::env(KKR_VIEW).lib
 if {$::env(KKR_VIEW) eq "slow"} {

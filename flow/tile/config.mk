@@ -40,3 +40,21 @@ export POST_DETAIL_PLACE_TCL = flow/scripts/place_repair.tcl
 export SCAN_CHAINS = core_clk 8
 export SCAN_FIRST_CHAIN = 0
 export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
+
+# CLOCK TREE
+# Repair moves to POST_CTS_TCL, after the SDC is read again against the built tree.
+export PRE_CTS_TCL = flow/scripts/cts_wire.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/scripts/cts_repair.tcl
+export KKR_FLOW_SDC = flow/sdc/kkr_tile.flow.sdc
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+# Hold inside a block reads 4 to 6 ps worse in flat timing than alone.
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+export SKIP_REPORT_METRICS = 1
+
+# ROUTING
+export SKIP_INCREMENTAL_REPAIR = 0
+
+# FINISH
+export USE_FILL = 1

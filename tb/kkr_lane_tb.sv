@@ -393,11 +393,8 @@ module kkr_lane_tb;
       ring_log[slot][m] = accepted ? log_code(int'(samples[8*m +: 8])) : 0;
   endfunction
 
-  // Hilbert filter and phasor of one cycle, once its next cycle is known
-  function automatic void model_phasor(int cycle_edge);
-    int window [3*SAMPLES];
-    int slot;
-    int theta;
+  // signed products of one sample from its phase and its own log value
+  function automatic void sample_products(int theta, int log_value, output int product_i, output int product_q);
     int quadrant;
     int low_phase;
     int cos_abs;
@@ -405,6 +402,43 @@ module kkr_lane_tb;
     bit cos_negative;
     bit sin_negative;
     int mag;
+    quadrant = theta >> 10;
+    low_phase = theta & 1023;
+    case (quadrant)
+      0: begin
+        cos_abs = quarter_sine(1023 - low_phase);
+        sin_abs = quarter_sine(low_phase);
+        cos_negative = 1'b0;
+        sin_negative = 1'b0;
+      end
+      1: begin
+        cos_abs = quarter_sine(low_phase);
+        sin_abs = quarter_sine(1023 - low_phase);
+        cos_negative = 1'b1;
+        sin_negative = 1'b0;
+      end
+      2: begin
+        cos_abs = quarter_sine(1023 - low_phase);
+        sin_abs = quarter_sine(low_phase);
+        cos_negative = 1'b1;
+        sin_negative = 1'b1;
+      end
+      default: begin
+        cos_abs = quarter_sine(low_phase);
+        sin_abs = quarter_sine(1023 - low_phase);
+        cos_negative = 1'b0;
+        sin_negative = 1'b1;
+      end
+    endcase
+    mag = magnitude(log_value);
+    product_i = cos_negative ? -(mag * cos_abs) : mag * cos_abs;
+    product_q = sin_negative ? -(mag * sin_abs) : mag * sin_abs;
+  endfunction
+
+  // Hilbert filter and phasor of one cycle, once its next cycle is known
+  function automatic void model_phasor(int cycle_edge);
+    int window [3*SAMPLES];
+    int slot;
     longint sum;
     slot = slot_of(cycle_edge);
     if (!ring_accepted[slot])
@@ -419,39 +453,39 @@ module kkr_lane_tb;
       for (int k = 1; k <= HALO; k += 2)
         sum += longint'(taps[(k - 1) / 2])
              * longint'(window[SAMPLES + m - k] - window[SAMPLES + m + k]);
-      theta = int'((sum & 64'h7fffff) >> 11);
-      quadrant = theta >> 10;
-      low_phase = theta & 1023;
-      case (quadrant)
-        0: begin
-          cos_abs = quarter_sine(1023 - low_phase);
-          sin_abs = quarter_sine(low_phase);
-          cos_negative = 1'b0;
-          sin_negative = 1'b0;
-        end
-        1: begin
-          cos_abs = quarter_sine(low_phase);
-          sin_abs = quarter_sine(1023 - low_phase);
-          cos_negative = 1'b1;
-          sin_negative = 1'b0;
-        end
-        2: begin
-          cos_abs = quarter_sine(1023 - low_phase);
-          sin_abs = quarter_sine(low_phase);
-          cos_negative = 1'b1;
-          sin_negative = 1'b1;
-        end
-        default: begin
-          cos_abs = quarter_sine(low_phase);
-          sin_abs = quarter_sine(1023 - low_phase);
-          cos_negative = 1'b0;
-          sin_negative = 1'b1;
-        end
-      endcase
-      mag = magnitude(window[SAMPLES + m]);
-      ring_product_i[slot][m] = cos_negative ? -(mag * cos_abs) : mag * cos_abs;
-      ring_product_q[slot][m] = sin_negative ? -(mag * sin_abs) : mag * sin_abs;
+      sample_products(int'((sum & 64'h7fffff) >> 11), window[SAMPLES + m],
+                      ring_product_i[slot][m], ring_product_q[slot][m]);
     end
+  endfunction
+
+  // rotation of lane i by -60 i degrees, before rounding
+  function automatic void rotate(int lane, longint x, longint y, output longint real_part, output longint imag_part);
+    case (lane)
+      0: begin
+        real_part = x;
+        imag_part = y;
+      end
+      1: begin
+        real_part = (x >>> 1) + ((887 * y) >>> 10);
+        imag_part = (y >>> 1) - ((887 * x) >>> 10);
+      end
+      2: begin
+        real_part = -(x >>> 1) + ((887 * y) >>> 10);
+        imag_part = -(y >>> 1) - ((887 * x) >>> 10);
+      end
+      3: begin
+        real_part = -x;
+        imag_part = -y;
+      end
+      4: begin
+        real_part = -(x >>> 1) - ((887 * y) >>> 10);
+        imag_part = -(y >>> 1) + ((887 * x) >>> 10);
+      end
+      default: begin
+        real_part = (x >>> 1) - ((887 * y) >>> 10);
+        imag_part = (y >>> 1) + ((887 * x) >>> 10);
+      end
+    endcase
   endfunction
 
   // carrier stage with the amplitude and LSB in use just after this edge
@@ -476,32 +510,7 @@ module kkr_lane_tb;
     for (int m = 0; m < SAMPLES; m++) begin
       x = longint'(ring_product_i[slot][m]) - 32 * longint'(amplitude);
       y = longint'(ring_product_q[slot][m]);
-      case (m % 6)
-        0: begin
-          real_part = x;
-          imag_part = y;
-        end
-        1: begin
-          real_part = (x >>> 1) + ((887 * y) >>> 10);
-          imag_part = (y >>> 1) - ((887 * x) >>> 10);
-        end
-        2: begin
-          real_part = -(x >>> 1) + ((887 * y) >>> 10);
-          imag_part = -(y >>> 1) - ((887 * x) >>> 10);
-        end
-        3: begin
-          real_part = -x;
-          imag_part = -y;
-        end
-        4: begin
-          real_part = -(x >>> 1) - ((887 * y) >>> 10);
-          imag_part = -(y >>> 1) + ((887 * x) >>> 10);
-        end
-        default: begin
-          real_part = (x >>> 1) - ((887 * y) >>> 10);
-          imag_part = (y >>> 1) + ((887 * x) >>> 10);
-        end
-      endcase
+      rotate(m % 6, x, y, real_part, imag_part);
       rounded = (real_part + 512) >>> 10;
       clamped_i |= out_of_range(rounded);
       value = clamp_field(rounded);
@@ -1038,6 +1047,7 @@ module kkr_lane_tb;
   int driver_kind = 0;
   int driver_cycles = 0;
   int driver_gap = 0;
+  int driver_first_edge = 0;             // core edge that samples the first cycle of a stream
 
   initial begin
     forever begin
@@ -1048,6 +1058,8 @@ module kkr_lane_tb;
           offer_idle(1);
         else
           offer(1'b1, make_cycle(driver_kind));
+        if (cycle == 0)
+          driver_first_edge = core_edge + 1;
       end
       offer_idle(1);
       streaming = 1'b0;
@@ -1178,6 +1190,8 @@ module kkr_lane_tb;
     int old_amplitude;
     int new_amplitude;
     int waited;
+    int count_before;
+    int saturated;
     logic [7:0] unused [5] = '{8'h09, 8'h0f, 8'h10, 8'h80, 8'hff};
 
     // reset values and unused addresses
@@ -1321,6 +1335,44 @@ module kkr_lane_tb;
       fail($sformatf("AMPLITUDE is %0d 40 cycles after a RATIO write, expected %0d", data, new_amplitude));
     reg_check(ADDR_AMPLITUDE);
     reg_check(ADDR_MEAN);
+
+    // saturated last cycle of a burst, then a long gap
+    // A zero cycle has M = 0 and never clamps, so each burst counts only its full-scale cycles.
+    garbage_when_idle = 1'b1;
+    configure(ADDR_SAT_LO, 16'h0000);
+    for (int burst = 0; burst < 2; burst++) begin
+      reg_read(ADDR_SAT_LO, first_read);
+      count_before = sat_total;
+      saturated = (burst == 0) ? 1 : 5;
+      for (int cycle = 0; cycle < 20; cycle++)
+        offer(1'b1, '0);
+      for (int cycle = 0; cycle < saturated; cycle++)
+        offer(1'b1, {SAMPLES{8'hff}});
+      offer_idle(1000);
+      if (sat_total - count_before != saturated)
+        fail($sformatf("model counts %0d saturated cycles in a burst with %0d", sat_total - count_before, saturated));
+      reg_read(ADDR_SAT_LO, data);
+      if (int'(data) != int'(first_read) + saturated)
+        fail($sformatf("SAT_COUNT_LO went from %0d to %0d over a burst with %0d saturated cycles and a gap of 1000",
+                       first_read, data, saturated));
+    end
+    reg_check(ADDR_SAT_HI);
+
+    // count after a short core reset in saturated traffic
+    // smp_valid stays high through the reset and drops after edge R+1, so no cycle is accepted after it.
+    for (int cycle = 0; cycle < 40; cycle++)
+      offer(1'b1, {SAMPLES{8'hff}});
+    pulse_core_reset(2);
+    offer(1'b1, {SAMPLES{8'hff}});
+    offer_idle(1);
+    reg_read(ADDR_SAT_LO, data);
+    if (data !== 16'h0000)
+      fail($sformatf("SAT_COUNT_LO is %0d in the first read after a core reset", data));
+    offer_idle(1000);
+    reg_read(ADDR_SAT_LO, data);
+    if (data !== 16'h0000)
+      fail($sformatf("SAT_COUNT_LO is %0d after a core reset and a gap of 1000", data));
+    check_all_registers();
   endtask
 
   // TEST: CORE RESET
@@ -1329,6 +1381,7 @@ module kkr_lane_tb;
     int first_edge;
     int ack_edge;
     int acks_before;
+    int observed_before;
 
     configure(ADDR_CONTROL, OVERRIDE);
     configure(ADDR_AMP_OVERRIDE, 16'd14000);
@@ -1435,6 +1488,71 @@ module kkr_lane_tb;
     reg_req = 1'b0;
     wait_mgmt(6);
     reg_check(ADDR_RATIO);
+
+    // cycles offered at edges R and R+1 only
+    // Inputs set in the same step as the release are sampled at edge R.
+    settle();
+    observed_before = observed_valid;
+    pulse_core_reset(4);
+    smp_valid = 1'b1;
+    smp_data = {SAMPLES{8'hff}};
+    offer(1'b1, {SAMPLES{8'hff}});
+    offer_idle(LATENCY + 20);
+    if (observed_valid != observed_before)
+      fail($sformatf("%0d output cycles from cycles offered at edges R and R+1", observed_valid - observed_before));
+
+    // stream from edge R+2 after full-scale cycles at R and R+1
+    // A leak of either cycle into the first window would show as a wrong past halo.
+    kk_start(10.0, 90.0, 1);
+    for (int cycle = 0; cycle < 30; cycle++)
+      offer(1'b1, kk_cycle());
+    pulse_core_reset(3);
+    smp_data = {SAMPLES{8'hff}};
+    offer(1'b1, {SAMPLES{8'hff}});
+    stream(KIND_KK, 100);
+    drain();
+    if (driver_first_edge != reset_release_edge + 2)
+      fail($sformatf("stream offered from edge %0d, R is %0d", driver_first_edge, reset_release_edge));
+    if (gap_to_edge != reset_release_edge + 2 + LATENCY - 1)
+      fail($sformatf("first field after the reset left after edge %0d, R is %0d", gap_to_edge, reset_release_edge));
+
+    // short reset in traffic, just after an acknowledged write with reg_req still high
+    configure(ADDR_CONTROL, OVERRIDE);
+    configure(ADDR_AMP_OVERRIDE, 16'd14000);
+    settle();
+    fork
+      stream(KIND_KK, 200);
+      begin
+        wait_core(60);
+        acks_before = ack_rises;
+        @(negedge mgmt_clk);
+        reg_we = 1'b1;
+        reg_addr = ADDR_RATIO;
+        reg_wdata = 16'h1357;
+        reg_req = 1'b1;
+        while (reg_ack !== 1'b1)
+          @(negedge mgmt_clk);
+        pulse_core_reset(2);
+        wait_mgmt(4);
+        if (reg_ack !== 1'b1)
+          fail("reg_ack of a finished write fell during a short core reset in traffic");
+        reg_req = 1'b0;
+        reg_we = 1'b0;
+        wait_mgmt(4);
+        if (ack_rises != acks_before + 1)
+          fail($sformatf("%0d acknowledges for one write across a short core reset in traffic", ack_rises - acks_before));
+        reg_read(ADDR_RATIO, data);
+        if (data !== RATIO_RESET)
+          fail($sformatf("RATIO read %h after a short core reset that followed its write, expected %h", data, RATIO_RESET));
+        reg_check(ADDR_CONTROL);
+        reg_check(ADDR_AMP_OVERRIDE);
+      end
+    join
+    drain();
+    if (gap_from_edge != reset_assert_edge + 1)
+      fail($sformatf("last field before the short reset left after edge %0d, A is %0d", gap_from_edge, reset_assert_edge));
+    if (gap_to_edge != reset_release_edge + 2 + LATENCY - 1)
+      fail($sformatf("first field after the short reset left after edge %0d, R is %0d", gap_to_edge, reset_release_edge));
 
     // normal traffic afterwards
     settle();
@@ -1643,6 +1761,18 @@ module kkr_lane_tb;
     drain();
     reg_check(ADDR_MEAN);
     reg_check(ADDR_AMPLITUDE);
+
+    // every sample level at full magnitude resolution
+    // An amplitude of 8.0 puts a zero-phase field at about M - 8, so no level clamps and lanes 0
+    // and 3 show every magnitude code. Three cycles per level keep the phase at 0 in every tile.
+    configure(ADDR_CONTROL, OVERRIDE);
+    configure(ADDR_AMP_OVERRIDE, 16'h4000);
+    settle();
+    for (int level = 0; level < 256; level++)
+      repeat (3)
+        offer(1'b1, {SAMPLES{8'(level)}});
+    offer_idle(1);
+    drain();
   endtask
 
   // TEST: LOWER SIDEBAND
@@ -1713,6 +1843,101 @@ module kkr_lane_tb;
     end
     drain();
     check_all_registers();
+
+    // rounding boundaries
+    for (int parity = 0; parity < 2; parity++) begin
+      configure(ADDR_CONTROL, OVERRIDE);
+      configure(ADDR_AMP_OVERRIDE, 16'(rng_below(1024)));
+      settle();
+      boundary_burst(parity, int'(shadow_amp));
+      offer_idle(1);
+      drain();
+    end
+  endtask
+
+  // ROUNDING BOUNDARY STIMULUS
+  // Taps sit at odd offsets only, so the phase of a sample depends on the samples of the other
+  // parity alone. Those follow runs of full scale and zero, and each free sample gets the level
+  // that puts its field within two product LSBs of a rounding step. The burst must start and
+  // end next to idle cycles, which count as zeros.
+  localparam int BOUNDARY_CYCLES = 120;
+
+  function automatic bit near_rounding_step(int lane, int theta, int log_value, int amplitude);
+    int product_i;
+    int product_q;
+    longint real_part;
+    longint imag_part;
+    sample_products(theta, log_value, product_i, product_q);
+    rotate(lane, longint'(product_i) - 32 * longint'(amplitude), longint'(product_q), real_part, imag_part);
+    if (out_of_range((real_part + 512) >>> 10) || out_of_range((imag_part + 512) >>> 10))
+      return 1'b0;
+    return ((real_part + 514) & 1023) < 4 || ((imag_part + 514) & 1023) < 4;
+  endfunction
+
+  task automatic boundary_burst(input int parity, input int amplitude);
+    int levels [BOUNDARY_CYCLES + 2][SAMPLES];
+    int codes [BOUNDARY_CYCLES + 2][SAMPLES];
+    logic [383:0] samples;
+    int run_left;
+    bit run_high;
+    int first;
+    int level;
+    int placed;
+    int position;
+    longint sum;
+    int theta;
+
+    // fixed samples
+    run_left = 0;
+    run_high = 1'b0;
+    for (int cycle = 0; cycle < BOUNDARY_CYCLES + 2; cycle++) begin
+      for (int m = 0; m < SAMPLES; m++) begin
+        levels[cycle][m] = 0;
+        if (cycle > 0 && cycle <= BOUNDARY_CYCLES && m % 2 != parity) begin
+          if (run_left == 0) begin
+            run_left = 1 + rng_below(8);
+            run_high = !run_high;
+          end
+          run_left--;
+          levels[cycle][m] = run_high ? 128 + rng_below(128) : 0;
+        end
+        codes[cycle][m] = log_code(levels[cycle][m]);
+      end
+    end
+
+    // free samples
+    placed = 0;
+    for (int cycle = 1; cycle <= BOUNDARY_CYCLES; cycle++) begin
+      for (int m = parity; m < SAMPLES; m += 2) begin
+        sum = 0;
+        for (int k = 1; k <= HALO; k += 2) begin
+          position = m - k;
+          sum += longint'(taps[(k - 1) / 2])
+               * longint'(position < 0 ? codes[cycle - 1][position + SAMPLES] : codes[cycle][position]);
+          position = m + k;
+          sum -= longint'(taps[(k - 1) / 2])
+               * longint'(position >= SAMPLES ? codes[cycle + 1][position - SAMPLES] : codes[cycle][position]);
+        end
+        theta = int'((sum & 64'h7fffff) >> 11);
+        first = rng_below(256);
+        levels[cycle][m] = 1 + rng_below(63);
+        for (int step = 0; step < 256; step++) begin
+          level = (first + step) % 256;
+          if (near_rounding_step(m % 6, theta, log_code(level), amplitude)) begin
+            levels[cycle][m] = level;
+            placed++;
+            break;
+          end
+        end
+      end
+    end
+
+    for (int cycle = 1; cycle <= BOUNDARY_CYCLES; cycle++) begin
+      for (int m = 0; m < SAMPLES; m++)
+        samples[8*m +: 8] = 8'(levels[cycle][m]);
+      offer(1'b1, samples);
+    end
+    $display("INFO rounding: %0d of %0d free samples next to a rounding step", placed, BOUNDARY_CYCLES * SAMPLES / 2);
   endtask
 
   // TEST: POWER-UP

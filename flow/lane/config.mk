@@ -50,7 +50,7 @@ export MAX_ROUTING_LAYER = M7
 # PLACEMENT
 export PLACE_DENSITY_LB_ADDON = 0.2
 export POST_GLOBAL_PLACE_TCL = flow/scripts/scan_stitch.tcl
-export POST_DETAIL_PLACE_TCL = flow/scripts/supply_connect.tcl
+export POST_DETAIL_PLACE_TCL = flow/scripts/place_repair.tcl
 export SCAN_CHAINS = core_clk 1 mgmt_clk 1
 export SCAN_FIRST_CHAIN = 8
 export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L

@@ -5,7 +5,7 @@ PYTHON ?= python3
 BUILD ?= build
 THREADS ?= 4
 
-.PHONY: all test ci model tables crosscheck lock bench mutants early floorplan-check clean
+.PHONY: all test ci model tables crosscheck lock bench mutants fourstate early floorplan-check clean
 
 all: test
 
@@ -32,6 +32,9 @@ bench:
 mutants:
 	signoff run signoff/kkr_lane.toml --only lock,design,bench,mutants
 
+fourstate:
+	bash scripts/run_fourstate.sh
+
 include flow/flow.mk
 
 # EARLY CHECKS AND FLOORPLAN TARGETS
@@ -46,7 +49,7 @@ floorplan-check: tile-place
 # CONTINUOUS INTEGRATION
 test: ci
 
-ci: model lock mutants tile-place early floorplan-check
+ci: model lock mutants fourstate tile-place early floorplan-check
 	signoff lock
 
 clean:

@@ -61,7 +61,8 @@ TILE_FINAL_HASH := $(call stage_hash,$(TILE_ROUTE_HASH) $(call config_section,fl
 TILE_FINAL_VIEWS_HASH := $(call stage_hash,$(TILE_FINAL_HASH),flow/scripts/abstract.tcl)
 LANE_SYNTH_HASH := $(call stage_hash,$(FLOW_SETTINGS) $(call config_section,flow/lane/config.mk,DESIGN|SYNTHESIS), \
   $(KKR_RTL_FILES) flow/scripts/synth.tcl flow/scripts/unit_cells.py $(wildcard flow/sdc/kkr_lane.*.sdc))
-LANE_FLOORPLAN_HASH := $(call stage_hash,$(LANE_SYNTH_HASH) $(TILE_ABSTRACT_HASH) $(LANE_TILE_VIEWS) \
+LANE_TILE_HASH = $(if $(filter views,$(LANE_TILE_VIEWS)),$(TILE_FINAL_VIEWS_HASH),$(TILE_ABSTRACT_HASH))
+LANE_FLOORPLAN_HASH := $(call stage_hash,$(LANE_SYNTH_HASH) $(LANE_TILE_HASH) $(LANE_TILE_VIEWS) \
   $(call config_section,flow/lane/config.mk,TILE VIEWS|FLOORPLAN), \
   flow/scripts/floorplan_size.py flow/scripts/flow_config.py flow/scripts/lane_pins.tcl \
   flow/scripts/lane_macros.tcl flow/scripts/scan_swap.tcl flow/scripts/lane_pdn.tcl \
@@ -70,6 +71,11 @@ LANE_PLACE_HASH := $(call stage_hash,$(LANE_FLOORPLAN_HASH) $(call config_sectio
   flow/scripts/scan_stitch.tcl flow/scripts/place_repair.tcl flow/scripts/place_checks.tcl \
   flow/scripts/vt_share.tcl)
 LANE_GRT_HASH := $(call stage_hash,$(LANE_PLACE_HASH),flow/scripts/lane_grt.tcl flow/scripts/channel_cut.py)
+LANE_CTS_HASH := $(call stage_hash,$(LANE_PLACE_HASH) $(call config_section,flow/lane/config.mk,CLOCK TREE), \
+  flow/scripts/cts_wire.tcl flow/scripts/cts_repair.tcl)
+LANE_ROUTE_HASH := $(call stage_hash,$(LANE_CTS_HASH) $(call config_section,flow/lane/config.mk,ROUTING))
+LANE_FINAL_HASH := $(call stage_hash,$(LANE_ROUTE_HASH) $(call config_section,flow/lane/config.mk,FINISH), \
+  flow/scripts/lane_layer_rc.tcl)
 
 TILE_SYNTH_STAMP = $(TILE_WORK)/stamps/synth-$(TILE_SYNTH_HASH)
 TILE_FLOORPLAN_STAMP = $(TILE_WORK)/stamps/floorplan-$(TILE_FLOORPLAN_HASH)
@@ -83,6 +89,10 @@ LANE_SYNTH_STAMP = $(LANE_WORK)/stamps/synth-$(LANE_SYNTH_HASH)
 LANE_FLOORPLAN_STAMP = $(LANE_WORK)/stamps/floorplan-$(LANE_FLOORPLAN_HASH)
 LANE_PLACE_STAMP = $(LANE_WORK)/stamps/place-$(LANE_PLACE_HASH)
 LANE_GRT_STAMP = $(LANE_WORK)/stamps/grt-$(LANE_GRT_HASH)
+LANE_CTS_STAMP = $(LANE_WORK)/stamps/cts-$(LANE_CTS_HASH)
+LANE_ROUTE_STAMP = $(LANE_WORK)/stamps/route-$(LANE_ROUTE_HASH)
+LANE_FINAL_STAMP = $(LANE_WORK)/stamps/final-$(LANE_FINAL_HASH)
+LANE_TILE_STAMP = $(if $(filter views,$(LANE_TILE_VIEWS)),$(TILE_FINAL_VIEWS_STAMP),$(TILE_ABSTRACT_STAMP))
 
 # Start the clock, run the recipe's commands, then log the stage's wall time and stamp it.
 define stage_start
@@ -95,7 +105,7 @@ define stage_done
 endef
 
 .PHONY: tile-synth tile-floorplan tile-place tile-abstract tile-cts tile-route tile-final tile-views
-.PHONY: lane-synth lane-floorplan lane-place lane-grt
+.PHONY: lane-synth lane-floorplan lane-place lane-grt lane-cts lane-route lane-final
 
 # TILE
 tile-synth: $(TILE_SYNTH_STAMP)
@@ -178,7 +188,7 @@ $(LANE_SYNTH_STAMP):
 	$(call stage_done,lane-synth)
 
 lane-floorplan: $(LANE_FLOORPLAN_STAMP)
-$(LANE_FLOORPLAN_STAMP): | $(LANE_SYNTH_STAMP) $(TILE_ABSTRACT_STAMP)
+$(LANE_FLOORPLAN_STAMP): | $(LANE_SYNTH_STAMP) $(LANE_TILE_STAMP)
 	$(stage_start)
 	mkdir -p $(LANE_REPORTS)
 	cd flow/scripts && $(PYTHON_EXE) floorplan_size.py lane --config ../lane/config.mk \
@@ -201,5 +211,26 @@ $(LANE_GRT_STAMP): | $(LANE_PLACE_STAMP)
 	$(stage_start)
 	$(LANE_ORFS) run RUN_SCRIPT=flow/scripts/lane_grt.tcl RUN_LOG_NAME_STEM=5_1_grt_placed
 	$(call stage_done,lane-grt)
+
+# The lane's back end runs on the finished tile's views: make lane-final LANE_TILE_VIEWS=views
+LANE_BACKEND_ORFS = $(LANE_ORFS) $(TWO_CORNERS)
+
+lane-cts: $(LANE_CTS_STAMP)
+$(LANE_CTS_STAMP): | $(LANE_PLACE_STAMP)
+	$(stage_start)
+	$(LANE_BACKEND_ORFS) do-cts
+	$(call stage_done,lane-cts)
+
+lane-route: $(LANE_ROUTE_STAMP)
+$(LANE_ROUTE_STAMP): | $(LANE_CTS_STAMP)
+	$(stage_start)
+	$(LANE_BACKEND_ORFS) do-route
+	$(call stage_done,lane-route)
+
+lane-final: $(LANE_FINAL_STAMP)
+$(LANE_FINAL_STAMP): | $(LANE_ROUTE_STAMP)
+	$(stage_start)
+	$(LANE_BACKEND_ORFS) do-finish do-gds
+	$(call stage_done,lane-final)
 
 .DEFAULT_GOAL := $(flow_default_goal)

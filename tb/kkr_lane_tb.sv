@@ -394,7 +394,10 @@ module kkr_lane_tb;
   endfunction
 
   // signed products of one sample from its phase and its own log value
-  function automatic void sample_products(int theta, int log_value, output int product_i, output int product_q);
+  // Icarus takes no output arguments in functions, so the pair comes back packed.
+  function automatic logic [63:0] sample_products(int theta, int log_value);
+    int product_i;
+    int product_q;
     int quadrant;
     int low_phase;
     int cos_abs;
@@ -433,6 +436,7 @@ module kkr_lane_tb;
     mag = magnitude(log_value);
     product_i = cos_negative ? -(mag * cos_abs) : mag * cos_abs;
     product_q = sin_negative ? -(mag * sin_abs) : mag * sin_abs;
+    return {product_i, product_q};
   endfunction
 
   // Hilbert filter and phasor of one cycle, once its next cycle is known
@@ -453,13 +457,15 @@ module kkr_lane_tb;
       for (int k = 1; k <= HALO; k += 2)
         sum += longint'(taps[(k - 1) / 2])
              * longint'(window[SAMPLES + m - k] - window[SAMPLES + m + k]);
-      sample_products(int'((sum & 64'h7fffff) >> 11), window[SAMPLES + m],
-                      ring_product_i[slot][m], ring_product_q[slot][m]);
+      {ring_product_i[slot][m], ring_product_q[slot][m]} = sample_products(int'((sum & 64'h7fffff) >> 11),
+                                                                           window[SAMPLES + m]);
     end
   endfunction
 
   // rotation of lane i by -60 i degrees, before rounding
-  function automatic void rotate(int lane, longint x, longint y, output longint real_part, output longint imag_part);
+  function automatic logic [127:0] rotate(int lane, longint x, longint y);
+    longint real_part;
+    longint imag_part;
     case (lane)
       0: begin
         real_part = x;
@@ -486,6 +492,7 @@ module kkr_lane_tb;
         imag_part = (y >>> 1) + ((887 * x) >>> 10);
       end
     endcase
+    return {real_part, imag_part};
   endfunction
 
   // carrier stage with the amplitude and LSB in use just after this edge
@@ -510,7 +517,7 @@ module kkr_lane_tb;
     for (int m = 0; m < SAMPLES; m++) begin
       x = longint'(ring_product_i[slot][m]) - 32 * longint'(amplitude);
       y = longint'(ring_product_q[slot][m]);
-      rotate(m % 6, x, y, real_part, imag_part);
+      {real_part, imag_part} = rotate(m % 6, x, y);
       rounded = (real_part + 512) >>> 10;
       clamped_i |= out_of_range(rounded);
       value = clamp_field(rounded);
@@ -1867,8 +1874,8 @@ module kkr_lane_tb;
     int product_q;
     longint real_part;
     longint imag_part;
-    sample_products(theta, log_value, product_i, product_q);
-    rotate(lane, longint'(product_i) - 32 * longint'(amplitude), longint'(product_q), real_part, imag_part);
+    {product_i, product_q} = sample_products(theta, log_value);
+    {real_part, imag_part} = rotate(lane, longint'(product_i) - 32 * longint'(amplitude), longint'(product_q));
     if (out_of_range((real_part + 512) >>> 10) || out_of_range((imag_part + 512) >>> 10))
       return 1'b0;
     return ((real_part + 514) & 1023) < 4 || ((imag_part + 514) & 1023) < 4;

@@ -58,5 +58,20 @@ export SCAN_THROUGH_INSTS = u_tile_0 u_tile_1 u_tile_2 u_tile_3 u_tile_4 u_tile_
 export SCAN_THROUGH_CHAINS = 8
 export SCAN_ASYNC_PORTS = core_rst_n mgmt_rst_n
 
+# CLOCK TREE
+# Repair moves to POST_CTS_TCL, after the SDC is read again against the built tree.
+export PRE_CTS_TCL = flow/scripts/cts_wire.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/scripts/cts_repair.tcl
+export KKR_FLOW_SDC = flow/sdc/kkr_lane.flow.sdc
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+export SKIP_REPORT_METRICS = 1
+
+# ROUTING
+export SKIP_INCREMENTAL_REPAIR = 0
+
 # FINISH
+export USE_FILL = 1
 export PRE_FINAL_REPORT_TCL = flow/scripts/lane_layer_rc.tcl

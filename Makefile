@@ -39,17 +39,19 @@ include flow/flow.mk
 
 # EARLY CHECKS AND FLOORPLAN TARGETS
 TILE_PLACED = build/flow/tile/results/asap7/kkr_tile/base/3_place.odb
+LANE_PLACED = build/flow/lane/results/asap7/kkr_lane/base/3_place.odb
 
-early: tile-place
-	signoff run signoff/kkr_tile.toml --early $(TILE_PLACED)
+early: tile-place lane-place
+	signoff run signoff/kkr_tile.toml --early $(TILE_PLACED) --out build/signoff/tile-early
+	signoff run signoff/kkr_lane.toml --early $(LANE_PLACED) --out build/signoff/lane-early
 
-floorplan-check: tile-place
-	$(PYTHON) scripts/check_floorplan.py --level tile
+floorplan-check: tile-place lane-place
+	$(PYTHON) scripts/check_floorplan.py --level both
 
 # CONTINUOUS INTEGRATION
 test: ci
 
-ci: model lock mutants fourstate tile-place early floorplan-check
+ci: model lock mutants fourstate tile-place lane-place early floorplan-check
 	signoff lock
 
 clean:

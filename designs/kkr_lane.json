@@ -11,6 +11,7 @@
     "rtl/kkr_phasor.sv",
     "rtl/kkr_carrier.sv",
     "rtl/kkr_tile.sv",
+    "rtl/kkr_config_reg.sv",
     "rtl/kkr_spine.sv",
     "rtl/kkr_amp_est.sv",
     "rtl/kkr_regs.sv",

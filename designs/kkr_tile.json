@@ -28,6 +28,7 @@
     "top": "kkr_lane_tb",
     "files": [
       "rtl/kkr_sync.sv",
+      "rtl/kkr_config_reg.sv",
       "rtl/kkr_spine.sv",
       "rtl/kkr_amp_est.sv",
       "rtl/kkr_regs.sv",

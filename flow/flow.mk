@@ -7,6 +7,9 @@ NUM_CORES ?= 4
 PYTHON_EXE ?= python3
 SLVT_LIMIT_PCT ?= 25
 KKR_RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+# The tile reads only its own units, so that a change at the top leaves it alone.
+TILE_RTL_FILES = $(addprefix rtl/,kkr_pkg.sv kkr_tables_pkg.sv kkr_clock_gate.sv kkr_csa_tree.sv \
+  kkr_log.sv kkr_hilbert.sv kkr_phasor.sv kkr_carrier.sv kkr_tile.sv)
 
 # The platform overwrites DONT_USE_CELLS, so it goes on make's command line. DFFHQx4
 # is the only flop with Q and has no scan twin, so flops map to DFFHQN instead.
@@ -22,11 +25,13 @@ LANE_REPORTS = $(LANE_WORK)/reports/asap7/kkr_lane/base
 STAGE_TIMES = $(abspath $(FLOW_BUILD))/stage_times.txt
 
 FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
-  NUM_CORES=$(NUM_CORES) KKR_RTL_FILES='$(KKR_RTL_FILES)'
-TILE_FLOW = $(FLOW_ORFS) DESIGN_CONFIG=flow/tile/config.mk WORK_HOME=$(TILE_WORK)
+  NUM_CORES=$(NUM_CORES)
+TILE_FLOW = $(FLOW_ORFS) KKR_RTL_FILES='$(TILE_RTL_FILES)' DESIGN_CONFIG=flow/tile/config.mk \
+  WORK_HOME=$(TILE_WORK)
 # The lane is placed against the placed tile's views until the tile is finished.
 LANE_TILE_VIEWS ?= views_placed
-LANE_FLOW = $(FLOW_ORFS) DESIGN_CONFIG=flow/lane/config.mk WORK_HOME=$(LANE_WORK) \
+LANE_FLOW = $(FLOW_ORFS) KKR_RTL_FILES='$(KKR_RTL_FILES)' DESIGN_CONFIG=flow/lane/config.mk \
+  WORK_HOME=$(LANE_WORK) \
   TILE_VIEWS=$(TILE_WORK)/$(LANE_TILE_VIEWS)
 TILE_ORFS = $(TILE_FLOW) DONT_USE_CELLS='$(KKR_DONT_USE)'
 LANE_ORFS = $(LANE_FLOW) DONT_USE_CELLS='$(KKR_DONT_USE)'
@@ -44,9 +49,10 @@ LANE_SYNTH_ORFS = $(LANE_FLOW) DONT_USE_CELLS='$(KKR_DONT_USE_SYNTH)'
 stage_hash = $(shell (printf '%s\n' '$(1)'; cat $(2)) | sha1sum | cut -c1-16)
 config_section = $(shell awk '/^# ($(2))$$/ {on = 1} /^$$/ {on = 0} on' $(1) | sha1sum | cut -c1-16)
 
-FLOW_SETTINGS = $(FLOW_HOME) $(KKR_DONT_USE) $(KKR_DONT_USE_SYNTH) $(KKR_RTL_FILES)
-TILE_SYNTH_HASH := $(call stage_hash,$(FLOW_SETTINGS) $(call config_section,flow/tile/config.mk,DESIGN|SYNTHESIS), \
-  $(KKR_RTL_FILES) flow/scripts/synth.tcl flow/scripts/unit_cells.py $(wildcard flow/sdc/kkr_tile.*.sdc))
+FLOW_SETTINGS = $(FLOW_HOME) $(KKR_DONT_USE) $(KKR_DONT_USE_SYNTH)
+TILE_SYNTH_HASH := $(call stage_hash,$(FLOW_SETTINGS) $(TILE_RTL_FILES) \
+  $(call config_section,flow/tile/config.mk,DESIGN|SYNTHESIS), \
+  $(TILE_RTL_FILES) flow/scripts/synth.tcl flow/scripts/unit_cells.py $(wildcard flow/sdc/kkr_tile.*.sdc))
 TILE_FLOORPLAN_HASH := $(call stage_hash,$(TILE_SYNTH_HASH) $(call config_section,flow/tile/config.mk,FLOORPLAN), \
   flow/scripts/floorplan_size.py flow/scripts/flow_config.py flow/scripts/tile_pins.tcl \
   flow/scripts/scan_swap.tcl flow/scripts/tile_pdn.tcl)
@@ -59,7 +65,8 @@ TILE_CTS_HASH := $(call stage_hash,$(TILE_PLACE_HASH) $(call config_section,flow
 TILE_ROUTE_HASH := $(call stage_hash,$(TILE_CTS_HASH) $(call config_section,flow/tile/config.mk,ROUTING))
 TILE_FINAL_HASH := $(call stage_hash,$(TILE_ROUTE_HASH) $(call config_section,flow/tile/config.mk,FINISH))
 TILE_FINAL_VIEWS_HASH := $(call stage_hash,$(TILE_FINAL_HASH),flow/scripts/abstract.tcl)
-LANE_SYNTH_HASH := $(call stage_hash,$(FLOW_SETTINGS) $(call config_section,flow/lane/config.mk,DESIGN|SYNTHESIS), \
+LANE_SYNTH_HASH := $(call stage_hash,$(FLOW_SETTINGS) $(KKR_RTL_FILES) \
+  $(call config_section,flow/lane/config.mk,DESIGN|SYNTHESIS), \
   $(KKR_RTL_FILES) flow/scripts/synth.tcl flow/scripts/unit_cells.py $(wildcard flow/sdc/kkr_lane.*.sdc))
 LANE_TILE_HASH = $(if $(filter views,$(LANE_TILE_VIEWS)),$(TILE_FINAL_VIEWS_HASH),$(TILE_ABSTRACT_HASH))
 LANE_FLOORPLAN_HASH := $(call stage_hash,$(LANE_SYNTH_HASH) $(LANE_TILE_HASH) $(LANE_TILE_VIEWS) \

@@ -85,8 +85,8 @@ module kkr_lane
   logic [TILES*HALO_BITS-1:0]      halo_next;
   logic [AMP_WIDTH-1:0]            amp_use;
   logic                            lsb;
-  logic [AMP_WIDTH-1:0]            cfg_amp;
-  logic                            cfg_lsb;
+  logic [TILES*AMP_WIDTH-1:0]      cfg_amp;
+  logic [TILES-1:0]                cfg_lsb;
   logic [TILES-1:0]                tile_fld_valid;
   logic [SAMPLES*FIELD_WIDTH-1:0]  tile_fld_i;
   logic [SAMPLES*FIELD_WIDTH-1:0]  tile_fld_q;
@@ -188,8 +188,8 @@ module kkr_lane
     .log_data   (log_data[0 * TILE_LOG_BITS +: TILE_LOG_BITS]),
     .halo_past  (halo_past[0 * HALO_BITS +: HALO_BITS]),
     .halo_next  (halo_next[0 * HALO_BITS +: HALO_BITS]),
-    .cfg_amp    (cfg_amp),
-    .cfg_lsb    (cfg_lsb),
+    .cfg_amp    (cfg_amp[0 * AMP_WIDTH +: AMP_WIDTH]),
+    .cfg_lsb    (cfg_lsb[0]),
     .fld_valid  (tile_fld_valid[0]),
     .fld_i      (tile_fld_i[0 * TILE_FIELD_BITS +: TILE_FIELD_BITS]),
     .fld_q      (tile_fld_q[0 * TILE_FIELD_BITS +: TILE_FIELD_BITS]),
@@ -207,8 +207,8 @@ module kkr_lane
     .log_data   (log_data[1 * TILE_LOG_BITS +: TILE_LOG_BITS]),
     .halo_past  (halo_past[1 * HALO_BITS +: HALO_BITS]),
     .halo_next  (halo_next[1 * HALO_BITS +: HALO_BITS]),
-    .cfg_amp    (cfg_amp),
-    .cfg_lsb    (cfg_lsb),
+    .cfg_amp    (cfg_amp[1 * AMP_WIDTH +: AMP_WIDTH]),
+    .cfg_lsb    (cfg_lsb[1]),
     .fld_valid  (tile_fld_valid[1]),
     .fld_i      (tile_fld_i[1 * TILE_FIELD_BITS +: TILE_FIELD_BITS]),
     .fld_q      (tile_fld_q[1 * TILE_FIELD_BITS +: TILE_FIELD_BITS]),
@@ -226,8 +226,8 @@ module kkr_lane
     .log_data   (log_data[2 * TILE_LOG_BITS +: TILE_LOG_BITS]),
     .halo_past  (halo_past[2 * HALO_BITS +: HALO_BITS]),
     .halo_next  (halo_next[2 * HALO_BITS +: HALO_BITS]),
-    .cfg_amp    (cfg_amp),
-    .cfg_lsb    (cfg_lsb),
+    .cfg_amp    (cfg_amp[2 * AMP_WIDTH +: AMP_WIDTH]),
+    .cfg_lsb    (cfg_lsb[2]),
     .fld_valid  (tile_fld_valid[2]),
     .fld_i      (tile_fld_i[2 * TILE_FIELD_BITS +: TILE_FIELD_BITS]),
     .fld_q      (tile_fld_q[2 * TILE_FIELD_BITS +: TILE_FIELD_BITS]),
@@ -245,8 +245,8 @@ module kkr_lane
     .log_data   (log_data[3 * TILE_LOG_BITS +: TILE_LOG_BITS]),
     .halo_past  (halo_past[3 * HALO_BITS +: HALO_BITS]),
     .halo_next  (halo_next[3 * HALO_BITS +: HALO_BITS]),
-    .cfg_amp    (cfg_amp),
-    .cfg_lsb    (cfg_lsb),
+    .cfg_amp    (cfg_amp[3 * AMP_WIDTH +: AMP_WIDTH]),
+    .cfg_lsb    (cfg_lsb[3]),
     .fld_valid  (tile_fld_valid[3]),
     .fld_i      (tile_fld_i[3 * TILE_FIELD_BITS +: TILE_FIELD_BITS]),
     .fld_q      (tile_fld_q[3 * TILE_FIELD_BITS +: TILE_FIELD_BITS]),
@@ -264,8 +264,8 @@ module kkr_lane
     .log_data   (log_data[4 * TILE_LOG_BITS +: TILE_LOG_BITS]),
     .halo_past  (halo_past[4 * HALO_BITS +: HALO_BITS]),
     .halo_next  (halo_next[4 * HALO_BITS +: HALO_BITS]),
-    .cfg_amp    (cfg_amp),
-    .cfg_lsb    (cfg_lsb),
+    .cfg_amp    (cfg_amp[4 * AMP_WIDTH +: AMP_WIDTH]),
+    .cfg_lsb    (cfg_lsb[4]),
     .fld_valid  (tile_fld_valid[4]),
     .fld_i      (tile_fld_i[4 * TILE_FIELD_BITS +: TILE_FIELD_BITS]),
     .fld_q      (tile_fld_q[4 * TILE_FIELD_BITS +: TILE_FIELD_BITS]),
@@ -283,8 +283,8 @@ module kkr_lane
     .log_data   (log_data[5 * TILE_LOG_BITS +: TILE_LOG_BITS]),
     .halo_past  (halo_past[5 * HALO_BITS +: HALO_BITS]),
     .halo_next  (halo_next[5 * HALO_BITS +: HALO_BITS]),
-    .cfg_amp    (cfg_amp),
-    .cfg_lsb    (cfg_lsb),
+    .cfg_amp    (cfg_amp[5 * AMP_WIDTH +: AMP_WIDTH]),
+    .cfg_lsb    (cfg_lsb[5]),
     .fld_valid  (tile_fld_valid[5]),
     .fld_i      (tile_fld_i[5 * TILE_FIELD_BITS +: TILE_FIELD_BITS]),
     .fld_q      (tile_fld_q[5 * TILE_FIELD_BITS +: TILE_FIELD_BITS]),
@@ -302,8 +302,8 @@ module kkr_lane
     .log_data   (log_data[6 * TILE_LOG_BITS +: TILE_LOG_BITS]),
     .halo_past  (halo_past[6 * HALO_BITS +: HALO_BITS]),
     .halo_next  (halo_next[6 * HALO_BITS +: HALO_BITS]),
-    .cfg_amp    (cfg_amp),
-    .cfg_lsb    (cfg_lsb),
+    .cfg_amp    (cfg_amp[6 * AMP_WIDTH +: AMP_WIDTH]),
+    .cfg_lsb    (cfg_lsb[6]),
     .fld_valid  (tile_fld_valid[6]),
     .fld_i      (tile_fld_i[6 * TILE_FIELD_BITS +: TILE_FIELD_BITS]),
     .fld_q      (tile_fld_q[6 * TILE_FIELD_BITS +: TILE_FIELD_BITS]),
@@ -321,8 +321,8 @@ module kkr_lane
     .log_data   (log_data[7 * TILE_LOG_BITS +: TILE_LOG_BITS]),
     .halo_past  (halo_past[7 * HALO_BITS +: HALO_BITS]),
     .halo_next  (halo_next[7 * HALO_BITS +: HALO_BITS]),
-    .cfg_amp    (cfg_amp),
-    .cfg_lsb    (cfg_lsb),
+    .cfg_amp    (cfg_amp[7 * AMP_WIDTH +: AMP_WIDTH]),
+    .cfg_lsb    (cfg_lsb[7]),
     .fld_valid  (tile_fld_valid[7]),
     .fld_i      (tile_fld_i[7 * TILE_FIELD_BITS +: TILE_FIELD_BITS]),
     .fld_q      (tile_fld_q[7 * TILE_FIELD_BITS +: TILE_FIELD_BITS]),

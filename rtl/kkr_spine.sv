@@ -18,8 +18,8 @@ module kkr_spine
 
   input  logic [AMP_WIDTH-1:0]            amp_use,
   input  logic                            lsb,
-  output logic [AMP_WIDTH-1:0]            cfg_amp,
-  output logic                            cfg_lsb,
+  output logic [TILES*AMP_WIDTH-1:0]      cfg_amp,
+  output logic [TILES-1:0]                cfg_lsb,
 
   input  logic [TILES-1:0]                tile_fld_valid,
   input  logic [SAMPLES*FIELD_WIDTH-1:0]  tile_fld_i,
@@ -114,10 +114,17 @@ module kkr_spine
   // CONFIGURATION BROADCAST
   // One register here and one in each tile's carrier, so that the carrier stage,
   // loading at edge 18 of a cycle, sees the amplitude and sideband as they stood just
-  // after edge 15.
-  always_ff @(posedge core_clk) begin
-    cfg_amp <= amp_use;
-    cfg_lsb <= lsb;
+  // after edge 15. Each tile has its own copy at its column, since one register cannot
+  // drive the whole channel in a cycle. The copies are separate instances, which keeps
+  // synthesis from merging them.
+  for (genvar k = 0; k < TILES; k++) begin : g_config
+    kkr_config_reg u_config (
+      .core_clk (core_clk),
+      .amp_use  (amp_use),
+      .lsb      (lsb),
+      .cfg_amp  (cfg_amp[k * AMP_WIDTH +: AMP_WIDTH]),
+      .cfg_lsb  (cfg_lsb[k])
+    );
   end
 
   // FIELD TRANSPORT

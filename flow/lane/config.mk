@@ -10,7 +10,7 @@ export SDC_FILE = flow/sdc/kkr_lane.flow.sdc
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_SCRIPT = flow/scripts/synth.tcl
 export SYNTH_BLACKBOXES = kkr_tile
-export SYNTH_KEEP_MODULES = kkr_spine kkr_amp_est kkr_regs
+export SYNTH_KEEP_MODULES = kkr_spine kkr_amp_est kkr_regs kkr_config_reg
 export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =
 export ASAP7_USE_VT = LVT RVT SLVT
@@ -34,6 +34,7 @@ export LANE_CHANNEL = 10
 export LANE_CORE_MARGIN = 1.08
 export LANE_GRID = 2.16
 export LANE_KEEPOUT = 0.2
+export LANE_OUTPUT_STRIP = 40
 export LANE_TOP_ROW_ORIENT = MX
 export LANE_BOTTOM_ROW_ORIENT = MY
 -include $(WORK_HOME)/floorplan.mk

@@ -74,5 +74,4 @@ export SKIP_REPORT_METRICS = 1
 export SKIP_INCREMENTAL_REPAIR = 0
 
 # FINISH
-export USE_FILL = 1
 export PRE_FINAL_REPORT_TCL = flow/scripts/lane_layer_rc.tcl

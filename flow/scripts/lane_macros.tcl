@@ -74,13 +74,14 @@ odb::dbBox_create $region [expr {[$die xMax] - $edge_margin - $strip}] \
   [expr {[$die xMax] - $edge_margin}] [expr {[$die yMax] - $edge_margin}]
 set members 0
 foreach inst [$block getInsts] {
-  if {[regexp {^(fld_i|fld_q|fld_valid)[\[$]} [$inst getName]] || [$inst getName] eq "u_output_gate.u_icg"} {
+  if {[regexp {^fld_(i|q|valid)[\\\[$]} [$inst getName]] || [$inst getName] eq "u_output_gate.u_icg"} {
     $region addInst $inst
     incr members
   }
 }
-if {$members == 0} {
-  error "lane macros: no output register found for the east strip"
+set field_ports [llength [lsearch -all -regexp [lmap bterm [$block getBTerms] {$bterm getName}] {^fld_}]]
+if {$members < $field_ports} {
+  error "lane macros: $members output registers found for $field_ports field ports"
 }
 puts [format "lane macros: %d output registers held in a %.1f um strip on the east edge" \
   $members $::env(LANE_OUTPUT_STRIP)]

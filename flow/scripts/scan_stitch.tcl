@@ -84,12 +84,19 @@ proc reconnect {iterm net} {
   $iterm connect $net
 }
 
+# Names made here carry no brackets, dots or escapes, which the netlist and SPEF writers
+# quote in different ways, so that parasitics and power find every new instance and net.
+proc plain {name} {
+  regsub -all {[^A-Za-z0-9_]+} $name _ name
+  return [string trimright $name _]
+}
+
 # Every scan port keeps a buffer of its own, next to its pin.
 proc port_buffer {bterm} {
   set block [ord::get_db_block]
   set cell $::env(SCAN_PORT_BUFFER)
   set box [[lindex [$bterm getBPins] 0] getBBox]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] scan_buffer_[$bterm getName]]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] [plain scan_buffer_[$bterm getName]]]
   $buffer setLocation [expr {[$box xMin]}] [expr {[$box yMin]}]
   $buffer setPlacementStatus PLACED
   return $buffer
@@ -120,7 +127,7 @@ proc chain_start {port} {
     set buffer [port_buffer $bterm]
     [$buffer findITerm A] connect $net
   }
-  return [output_net [$buffer findITerm Y] ${port}_buffered]
+  return [output_net [$buffer findITerm Y] [plain ${port}_buffered]]
 }
 
 # Hand a chain's last net to the scan_out port's buffer.
@@ -135,7 +142,7 @@ proc chain_end {port net} {
       $source disconnect
     }
     if {$net eq $port_net} {
-      set net [odb::dbNet_create [ord::get_db_block] scan_end_[$bterm getName]]
+      set net [odb::dbNet_create [ord::get_db_block] [plain scan_end_[$bterm getName]]]
       $source connect $net
     }
     set buffer [port_buffer $bterm]
@@ -273,7 +280,7 @@ foreach {clock chains} $::env(SCAN_CHAINS) {
     set net [chain_start "scan_in\[$chain\]"]
     foreach inst $order {
       reconnect [$inst findITerm SI] $net
-      set net [output_net [$inst findITerm QN] "scan_${chain}_[$inst getName]"]
+      set net [output_net [$inst findITerm QN] [plain "scan_${chain}_[$inst getName]"]]
       puts $listing "$chain $clock [$inst getName]"
     }
     chain_end "scan_out\[$chain\]" $net

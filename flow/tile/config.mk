@@ -48,13 +48,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/scripts/cts_repair.tcl
 export KKR_FLOW_SDC = flow/sdc/kkr_tile.flow.sdc
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
-# Hold inside a block reads 4 to 6 ps worse in flat timing than alone.
-export HOLD_SLACK_MARGIN = 10
+# At 10 ps, six port inputs (halo_next) still missed hold by up to 6.6 ps at sign-off,
+# since the routed clock arrives later than the tree's estimate, and hold inside a block
+# reads 4 to 6 ps worse in flat timing than alone.
+export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
 export SKIP_REPORT_METRICS = 1
 
 # ROUTING
 export SKIP_INCREMENTAL_REPAIR = 0
-
-# FINISH
-export USE_FILL = 1

@@ -20,10 +20,12 @@ export DFF_LIB_FILE = $(firstword $(WC_NLDM_DFF_LIB_FILE))
 export ABC_CLOCK_PERIOD_IN_PS = 620
 
 # FLOORPLAN
-# The side follows from the synthesized area, grown by 1.3 for scan, clock tree and
-# repair, at 58% utilization of the routed tile.
+# The side follows from the synthesized area, grown for scan, clock tree and repair, at
+# 58% utilization of the routed tile. The plan's first guess of 1.3 left the first
+# routed tile at 50.1% (8,416 um2 of cells and taps from 7,398 synthesized), so the
+# growth is the measured 1.14.
 export TILE_UTILIZATION = 58
-export TILE_AREA_GROWTH = 1.3
+export TILE_AREA_GROWTH = 1.14
 export TILE_CORE_MARGIN = 1.08
 export TILE_GRID = 2.16
 -include $(WORK_HOME)/floorplan.mk

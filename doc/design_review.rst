@@ -77,9 +77,10 @@ First review
      - Tile size from the synthesized area. A tile sized to 58% at synthesis ends at 70
        to 80% after scan, clock tree and repair.
      - medium
-     - The side is set from 1.3 times the synthesized area and confirmed on the first
-       routed tile.
-     - Utilization of the first routed tile by the floorplan check.
+     - The side was first set from 1.3 times the synthesized area. The first routed tile
+       (tile-1) held 50.1%, so the growth is now the measured 1.14 and the side 123.12 um.
+     - Utilization of the first routed tile (tile-1 in the run table), and the floorplan
+       check on every routed tile.
    * - 8
      - Bump grid origin. Bump rows starting at the south edge put tile 0's north-west
        corner at 2.1% drop, over the top's 1.8%.
@@ -92,8 +93,9 @@ First review
        nets at N = 31 against about 1,900 M4 and M6 tracks.
      - medium
      - Measured at the first global route of the lane. If it overflows, g grows and W
-       follows at 2H.
-     - First global route of ``kkr_lane`` with its congestion report.
+       follows at 2H. At N = 23 the worst cut carried 1,254 nets against 5,129 tracks on
+       M2, M4 and M6, with no overflow.
+     - First global route of ``kkr_lane`` (trial-3) with ``channel_cut.rpt``.
    * - 10
      - Saturation count has no source. The top's count cannot tell a saturated output
        from a true full-scale value.

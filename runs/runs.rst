@@ -1,58 +1,123 @@
 Runs
 ====
 
-========= ============= ================ ========= ============ ======== ========= =========== =========================
-run       level         stage reached    WNS (ps)  TNS (ns)     hold     overflow  DRC         cells (area)
-========= ============= ================ ========= ============ ======== ========= =========== =========================
-trial-0   kkr_tile N=31 global placement -525      -77.9        not run  not run   not run     60,402 (7,478 um2 synth)
-trial-1   kkr_tile N=23 detailed place   -282      -59.9        not run  not run   not run     58,472 (7,201 um2 synth)
-trial-1   kkr_lane      synthesis        not run   not run      not run  not run   not run     tile as black box
-========= ============= ================ ========= ============ ======== ========= =========== =========================
+Every figure below is at the SS corner with the flow's own timer (5% derates, 27 ps of
+setup uncertainty, scan flops and clock gates in place) unless the row says sign-off.
+Placement figures are after the flow's repair at placement, with estimated wires.
+
+========= ============= =================== ========= ========= ========= ========= ====== =====================
+run       level         stage reached       WNS (ps)  TNS (ns)  hold (ps) overflow  DRC    cells (area)
+========= ============= =================== ========= ========= ========= ========= ====== =====================
+trial-0   kkr_tile N=31 global placement    -525      -77.9     not run   not run   not run 60,402 (7,478 um2)
+trial-1   kkr_tile N=23 detailed placement  -282      -59.9     not run   not run   not run 58,472 (7,201 um2)
+trial-2   kkr_tile      detailed placement  -58.4     -0.50     not run   not run   not run 57,447 (7,216 um2)
+trial-3   kkr_tile      detailed placement  -2.6      -0.03     not run   not run   not run 58,807 (7,398 um2)
+trial-3   kkr_lane      global route        -414      -11.7     not run   0         not run 20,007 placed
+tile-1    kkr_tile      routed, sign-off    +8.7      0         -6.6      0         0      62,754 placed, 8,416 um2
+trial-4   kkr_tile      detailed placement  -3.1      -0.03     not run   not run   not run 62,532 placed
+========= ============= =================== ========= ========= ========= ========= ====== =====================
+
+Synthesis counts are from the flow's hierarchical statistics (``make tile-synth``,
+``synth_unit_cells.txt``). The lane row counts the top's own cells; its tiles are macros.
 
 Trial synthesis
 ---------------
 
-Cells per unit from the flow's hierarchical statistics (``make tile-synth``), against the
-plan's estimate:
+Cells per unit at the first synthesis and at trial-3, against the plan's estimate:
 
-============ ============ ============ ========
-unit         N = 31       N = 23       estimate
-============ ============ ============ ========
-log          6,324        6,324        2,700
-Hilbert      12,431       9,747        11,400
-phasor       34,111       33,579       9,000
-carrier      7,426        8,712        2,100
-tile own     110          110          800
-tile         60,402       58,472       26,000
-============ ============ ============ ========
+============ ============ ============ ============ ========
+unit         N = 31       N = 23       trial-3      estimate
+============ ============ ============ ============ ========
+log          6,324        6,324        6,035        2,700
+Hilbert      12,431       9,747        9,770        11,400
+phasor       34,111       33,579       34,122       9,000
+carrier      7,426        8,712        8,770        2,100
+tile own     110          110          110          800
+tile         60,402       58,472       58,807       26,000
+============ ============ ============ ============ ========
 
 The tile is more than twice its planned size at every N. The phasor alone is 3.7 times
 its estimate: three quadratic table evaluations and two split multipliers per lane map to
 about 5,600 ASAP7 cells. N was set to 23, the allowed length nearest 26,000 cells, and the
-tile is still off its planned size by 32,000 cells with its sizing parameter set. The
-carrier grew between the two runs because its 887 X product became a carry-save tree to
-shorten the stage (the N = 31 run placed with -525 ps, the N = 23 run with -282 ps).
-
-The tile side follows from 1.3 times the synthesized area at 58%: 129.6 um at N = 23
-(``floorplan_size.txt`` of trial-1), against the plan's 80 um. The lane outline therefore
-grows to W = 2 x 5 + 5 x 129.6 + 4 x 10 = 698 um by 349 um, not yet built.
+tile is still off its planned size by about 32,800 cells with its sizing parameter set.
 
 The top's own logic measured 8,394 mapped cells in a unit synthesis with the tile as a
 black box (spine and transports about 3,700, estimator 4,228, register port 659) against
-the plan's 12,000.
+the plan's 12,000. Placed with repair, the top holds 20,007 cells (trial-3 lane), because
+placement adds buffers on the channel's long nets and the scan port buffers.
 
-Placed tile
------------
+Trial-2: repair and SLVT at placement
+-------------------------------------
 
-The worst paths of trial-1 run from ``cfg_amp`` and ``scan_in`` ports into the carrier's
-first stage and the Hilbert's halo registers, and through the phasor's table stage. They
-are the next RTL work. Hold, routing, overflow and DRC were not run.
+Trial-1 missed by 282 ps. Its worst paths ran from the ``cfg_amp`` port into the
+carrier's 887 X tree, and through the phasor's table stages (edges 13 and 14), whose
+paths were chains of MAJ cells behind an SDFHx1 with 129 ps of clock-to-output. Nothing
+could resize those flops, because the platform's dont-use list bars every SDF* and ICG*
+cell in every stage, and the stock flow repairs setup only after the tree.
 
-Lane at N = 31
---------------
+* Synthesis keeps LVT and RVT only. From the floorplan on, SLVT, the larger scan flops
+  and the clock gates are free to repair.
+* The place stage repairs setup after detailed placement (``place_repair.tcl``).
+* ABC maps against 620 ps, the logic's share of the period.
+* The phasor's outer terms leave edge 14 in carry-save form, and the adder moves into the
+  clamp stage at edge 15, which had almost no logic.
+* The spine's last configuration register moves into the tile's carrier.
 
-Before N was set to 23, the lane was floorplanned from the N = 31 tile (134 um side, a
-721 x 361 um die, 83 um channel, 144 um keep-out at 8.0%), placed with placed-tile views
-(WNS -738 ps, no repair) and globally routed. The global route had no overflow on any
-layer, and the busiest layer was M2 at 27% (``5_1_grt_placed.log``). These figures are
-not repeated at N = 23 yet.
+Trial-2 placed with WNS -58.4 ps and TNS -0.50 ns, and 6.3% SLVT cells. Only the path
+from ``cfg_amp`` through the new 887 A adder was beyond 44 ps.
+
+Trial-3: 887 A in carry-save form
+---------------------------------
+
+887 A is now kept as two rows at the configuration register, and both enter the carrier's
+real tree (seven rows in place of six). The placed tile met the 44 ps bar:
+
+======================== ========= =========
+figure                   trial-1   trial-3
+======================== ========= =========
+WNS (ps)                 -282      -2.6
+TNS (ns)                 -59.9     -0.03
+SLVT share               0%        1.85%
+synthesized cells        58,472    58,807
+tile side                129.6 um  131.76 um
+======================== ========= =========
+
+The lane was then floorplanned at 712.8 x 356.4 um (82.9 um channel, 142.6 um keep-out)
+and placed with the placed tile's views. Without repair at placement it missed by 585 ps
+on ``scan_en``, which is held low in func and shifts at 10 ns, and by 316 ps in the
+estimator. With repair, and no setup check on ``scan_en`` in the flow only, it missed by
+195 ps on ``cfg_amp`` from one spine register to the far tiles and by 237 ps on the
+``fld_*`` ports. The fixes were one configuration register per tile and a fence for the
+output registers along the east edge (see the lane record below).
+
+Global route of the lane (``5_1_grt_placed.log``, ``channel_cut.rpt``): no overflow on
+any layer, M2 busiest at 26.0%, and 1,254 nets at the worst column cut of the channel
+(x = 420 um), against 2,118, 1,721 and 1,290 tracks on M2, M4 and M6.
+
+Tile-1: the first routed tile and its sign-off run
+--------------------------------------------------
+
+Trial-3 went on through the tree, global and detailed routing and GDS (no overflow, M2 at
+35.3%, 0 router violations after 1,296 s of detailed routing) and a whole
+``signoff run signoff/kkr_tile.toml``. It passed 21 checks, setup slack +8.7 ps, and
+failed these:
+
+* parasitics and, through them, power and IR: 16 scan port buffers and their 32 nets
+  had brackets in their names, which the netlist and SPEF quote differently. Fixed in
+  ``scan_stitch.tcl``.
+* slack: hold missed by up to 6.6 ps at six ``halo_next`` inputs, in both modes and every
+  corner. The tree's hold margin rises from 10 to 20 ps.
+* mutants: 10 of 20 in the control draw, against 70%. The spine takes ``fld_valid`` from
+  tile 0 only, so a broken valid chain in another tile shows only in the saturation
+  count. A per-tile saturation test is being added.
+* record: no row in ``runs/signoff.csv`` yet.
+
+Utilization (review finding 7): 8,416 um2 of cells and taps in a 16,796 um2 core, 50.1%
+against 58%. The plan's growth of 1.3 over the synthesized area was too generous. The
+measured growth is 1.14, which gives a 123.12 um tile (trial-4).
+
+Trial-4: the tile at its measured size
+--------------------------------------
+
+At 123.12 um the placed tile has WNS -3.1 ps, TNS -0.03 ns and 1.54% SLVT cells, with
+57.6% planned utilization.

@@ -75,7 +75,7 @@ LANE_FLOORPLAN_HASH := $(call stage_hash,$(LANE_SYNTH_HASH) $(LANE_TILE_HASH) $(
   flow/scripts/lane_macros.tcl flow/scripts/scan_swap.tcl flow/scripts/lane_pdn.tcl \
   flow/scripts/lane_bumps.tcl)
 LANE_PLACE_HASH := $(call stage_hash,$(LANE_FLOORPLAN_HASH) $(call config_section,flow/lane/config.mk,PLACEMENT), \
-  flow/scripts/scan_stitch.tcl flow/scripts/place_repair.tcl flow/scripts/place_checks.tcl \
+  flow/scripts/lane_global_place.tcl flow/scripts/scan_stitch.tcl flow/scripts/place_repair.tcl flow/scripts/place_checks.tcl \
   flow/scripts/vt_share.tcl)
 LANE_GRT_HASH := $(call stage_hash,$(LANE_PLACE_HASH),flow/scripts/lane_grt.tcl flow/scripts/channel_cut.py)
 LANE_CTS_HASH := $(call stage_hash,$(LANE_PLACE_HASH) $(call config_section,flow/lane/config.mk,CLOCK TREE), \

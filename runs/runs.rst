@@ -15,6 +15,8 @@ trial-3   kkr_tile      detailed placement  -2.6      -0.03     not run   not ru
 trial-3   kkr_lane      global route        -414      -11.7     not run   0         not run 20,007 placed
 tile-1    kkr_tile      routed, sign-off    +8.7      0         -6.6      0         0      62,754 placed, 8,416 um2
 trial-4   kkr_tile      detailed placement  -3.1      -0.03     not run   not run   not run 62,532 placed
+trial-4   kkr_lane      detailed placement  -209.9    -3.22     not run   not run   not run 21,806 placed
+trial-4   kkr_lane      global route        -311      -6.97     not run   0         not run 21,806 placed
 ========= ============= =================== ========= ========= ========= ========= ====== =====================
 
 Synthesis counts are from the flow's hierarchical statistics (``make tile-synth``,
@@ -121,3 +123,41 @@ Trial-4: the tile at its measured size
 
 At 123.12 um the placed tile has WNS -3.1 ps, TNS -0.03 ns and 1.54% SLVT cells, with
 57.6% planned utilization.
+
+The lane at the new tile side
+-----------------------------
+
+With 123.12 um tiles the lane is 669.6 x 334.8 um, with a 78.6 um channel and a 133.9 um
+keep-out (``floorplan_size.txt``). Two fixes went in before this placement:
+
+* Each tile gets its own configuration register at its column (``kkr_config_reg``, kept
+  as separate instances so synthesis cannot merge them). The ``cfg_amp`` misses are gone.
+* After global placement the output registers, with the inverter between each one and its
+  pin, are moved level with their pins 12 um inside the east edge. A region fence for
+  them made the global placer diverge (GPL-0305, after it set a target density of -0.05
+  for the region), and an earlier attempt that moved the flops alone left the inverters
+  behind and made the port paths worse (-408 ps). The ``fld_*`` ports now meet.
+
+============================ ============ ============
+figure                       trial-3      trial-4
+============================ ============ ============
+die (um)                     712.8 x 356.4 669.6 x 334.8
+placed WNS (ps)              -195         -209.9
+placed TNS (ns)              -2.14        -3.22
+worst endpoints              cfg_amp, fld_* estimator accum
+global-route WNS (ps)        -414         -311
+overflow                     0            0
+busiest layer                M2 26.0%     M2 27.5%
+worst column cut             1,254 nets   1,283 nets
+SLVT share                   3.85%        2.71%
+============================ ============ ============
+
+What is left is the estimator. Its update stage (``accum``, -210 ps) starts at
+``cycle_mean`` across about 280 ps of wire: the estimator's first stages sit near the
+input registers at the west, while the update is pulled to the register port in the
+north-east slot. This is the lane's next fix. The floorplan and scan check passes 92
+items on both levels, after two fixes to the check itself: the placed-utilization target
+now follows the flow's growth setting, and the keep-out test allows 0.01 um for
+rounding (an endcap exactly on the keep-out's edge was flagged).
+
+.. image:: lane_place.png

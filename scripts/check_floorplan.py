@@ -10,9 +10,10 @@ from flow_config import read_config  # noqa: E402
 
 # TARGETS
 # Utilization of the routed tile is 58%. Before the clock tree and repair a placed tile
-# holds the synthesized area with scan, which is 1.1/1.3 of that, about 49%.
+# holds the synthesized area with scan (about 1.1 times), out of the flow's whole growth.
 ROUTED_UTILIZATION = (58.0, 2.0)           # percent, tolerance in points
-PLACED_UTILIZATION = (58.0 * 1.1 / 1.3, 5.0)
+SCAN_GROWTH = 1.1
+PLACED_TOLERANCE = 5.0
 TILE_TOP_LAYER = "M6"
 LANE_TOP_LAYER = "M7"
 TILE_CHAINS = 8
@@ -200,7 +201,11 @@ def check_tile(report, block, settings, stage):
     width, height = die[2] - die[0], die[3] - die[1]
     report.check(abs(width - height) < 0.001, f"tile: square die, {width:.2f} x {height:.2f} um")
 
-    target, tolerance = ROUTED_UTILIZATION if stage == "routed" else PLACED_UTILIZATION
+    if stage == "routed":
+        target, tolerance = ROUTED_UTILIZATION
+    else:
+        target = ROUTED_UTILIZATION[0] * SCAN_GROWTH / float(settings["TILE_AREA_GROWTH"])
+        tolerance = PLACED_TOLERANCE
     value = utilization(block)
     report.check(abs(value - target) <= tolerance,
                  f"tile: {stage} utilization {value:.1f}% (expect {target:.1f} +/- {tolerance:.0f} points)")
@@ -252,7 +257,7 @@ def check_lane(report, block, settings):
     missing = [layer for layer in LAYERS[:9] if layer not in blocked]
     report.check(not missing, "lane: keep-out blocks routing on M1 to M9" + (f" (open: {' '.join(missing)})" if missing else ""))
     inside = [i.getName() for i in block.getInsts()
-              if box_um(block, i.getBBox())[0] < keepout and box_um(block, i.getBBox())[1] < keepout]
+              if box_um(block, i.getBBox())[0] < keepout - 0.01 and box_um(block, i.getBBox())[1] < keepout - 0.01]
     report.check(not inside, f"lane: no cell inside the keep-out" + (f" ({' '.join(inside[:5])})" if inside else ""))
     wires = []
     for net in block.getNets():

@@ -34,7 +34,6 @@ export LANE_CHANNEL = 10
 export LANE_CORE_MARGIN = 1.08
 export LANE_GRID = 2.16
 export LANE_KEEPOUT = 0.2
-export LANE_OUTPUT_STRIP = 40
 export LANE_TOP_ROW_ORIENT = MX
 export LANE_BOTTOM_ROW_ORIENT = MY
 -include $(WORK_HOME)/floorplan.mk
@@ -50,7 +49,8 @@ export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
 export PLACE_DENSITY_LB_ADDON = 0.2
-export POST_GLOBAL_PLACE_TCL = flow/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = flow/scripts/lane_global_place.tcl
+export LANE_OUTPUT_INSET = 12
 export POST_DETAIL_PLACE_TCL = flow/scripts/place_repair.tcl
 export SCAN_CHAINS = core_clk 1 mgmt_clk 1
 export SCAN_FIRST_CHAIN = 8

@@ -60,30 +60,3 @@ foreach row [$block getRows] {
 }
 puts [format "lane macros: keep-out %.2f um square at the south-west corner" [expr {double($keepout) / $dbu}]]
 
-# OUTPUT REGISTER REGION
-# The output registers take their inputs from every column's transport register and
-# drive the east pins within the port budget. Left free, placement pulls them towards
-# the far columns, so a fence holds them in a strip along the east edge beside the pins.
-# The placer honours a region only through a group of its instances.
-set strip [expr {round($::env(LANE_OUTPUT_STRIP) * $dbu)}]
-set edge_margin [expr {round($::env(LANE_EDGE_MARGIN) * $dbu)}]
-set die [$block getDieArea]
-set region [odb::dbRegion_create $block output_registers]
-$region setRegionType EXCLUSIVE
-odb::dbBox_create $region [expr {[$die xMax] - $edge_margin - $strip}] \
-  [expr {$edge_margin + round($::env(TILE_SIDE) * $dbu)}] \
-  [expr {[$die xMax] - $edge_margin}] [expr {[$die yMax] - $edge_margin}]
-set group [odb::dbGroup_create $region output_registers]
-set members 0
-foreach inst [$block getInsts] {
-  if {[regexp {^fld_(i|q|valid)[\\\[$]} [$inst getName]] || [$inst getName] eq "u_output_gate.u_icg"} {
-    $group addInst $inst
-    incr members
-  }
-}
-set field_ports [llength [lsearch -all -regexp [lmap bterm [$block getBTerms] {$bterm getName}] {^fld_}]]
-if {$members < $field_ports} {
-  error "lane macros: $members output registers found for $field_ports field ports"
-}
-puts [format "lane macros: %d output registers held in a %.1f um strip on the east edge" \
-  $members $::env(LANE_OUTPUT_STRIP)]

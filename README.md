@@ -7,8 +7,15 @@ lane (`kkr_lane`) is eight identical hardened six-sample tiles (`kkr_tile`) arou
 level. The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, and the review of the plan is in `doc/design_review.rst`.
 
-This is the trial netlist. The design is not signed off: no level is routed yet, and no
-layout picture exists yet.
+The design is not signed off. The tile has been routed and run through the whole
+sign-off once (run tile-1, which failed on hold, parasitics, mutants and the record).
+The lane is placed and globally routed, but not yet routed.
+
+![lane placement](runs/lane_place.png)
+
+The picture shows the placed lane of trial-4: the eight tiles in two rows, the spine
+channel between them, the keep-out at the south-west corner, and the register port and
+estimator in the north-east slot.
 
 ## Status
 
@@ -17,33 +24,46 @@ layout picture exists yet.
 | throughput | 48 samples per cycle | 48 | bench, `test=workload` and `test=virus` |
 | latency | at most 28 cycles | 22 | bench, same runs |
 | testbench | all runs pass | 12 of 12 | `signoff run --only bench` |
-| mutants | 26 of 30, 14 of 20 | pass, 8 survivors listed in `runs/` | `signoff run --only mutants` at N = 31 |
+| mutants, lane | 26 of 30, 14 of 20 | pass, 6 survivors (see `runs/mutants.rst`) | `signoff run --only mutants` |
+| mutants, tile | 70% of the control draw | 50%, open | tile-1 sign-off run |
+| four-state power-up | no control output unknown | pass | `scripts/run_fourstate.sh` |
 | field accuracy | EVM at most -20 dB | -28.5 dB (N = 23), -30.6 dB (N = 31) | model tests, `runs/model_accuracy.rst` |
-| tile size | about 26,000 cells | 58,472 at N = 23 | trial-1 synthesis, `runs/runs.rst` |
-| top own cells | about 12,000 | 8,394 | unit synthesis, `runs/runs.rst` |
-| tile setup at SS | WNS 0 | -282 ps placed | trial-1 |
-| lane placement, routing, IR, timing at all corners | met | not run | |
+| tile size | about 26,000 cells | 58,807 at N = 23 | trial-3 synthesis, `runs/runs.rst` |
+| top own cells | about 12,000 | 8,394 in a unit synthesis | `runs/runs.rst` |
+| tile setup at SS, placed | WNS -44 ps or better | -3.1 ps | trial-4 |
+| tile setup, routed, sign-off | met at every corner | +8.7 ps | tile-1 |
+| tile hold, routed, sign-off | met at every corner | -6.6 ps at six inputs, open | tile-1 |
+| tile utilization, routed | 58% | 50.1% at 131.76 um; side now 123.12 um | tile-1, trial-4 |
+| SLVT share | at most 25% per level | tile 1.54%, lane 3.85% | trial-4, trial-3 lane |
+| channel, worst column cut | no overflow | 1,254 nets, no overflow | trial-3 lane global route |
+| lane setup at SS, placed | met after routing | see `runs/runs.rst` | trial-4 lane |
+| lane routing, IR, timing at all corners | met | not run | |
 
 ## Tools
 
 The project needs the installed OpenROAD-flow-scripts with its ASAP7 platform, Yosys
-(with `read_slang`), Verilator, Icarus Verilog, OpenROAD, Python 3 with NumPy, and the
-machine's `signoff` command, which is the project's sign-off. Only its SIGNOFF PASS
-counts as signed off.
+(with `read_slang`), Verilator, Icarus Verilog, OpenROAD, KLayout, Python 3 with NumPy,
+and the machine's `signoff` command, which is the project's sign-off. Only its SIGNOFF
+PASS counts as signed off.
 
 ## Test
 
     make test
 
 runs the model's tests, `signoff lock`, the lane's bench and mutants
-(`signoff run signoff/kkr_lane.toml --only lock,design,bench,mutants`), the tile's flow
-through placement, `signoff run --early` on the placed tile and the floorplan and scan
-check of the placed tile. `.ci/run` calls it.
+(`signoff run signoff/kkr_lane.toml --only lock,design,bench,mutants`), the four-state
+Icarus run, both levels' flows through placement (the tile with repair, the lane with the
+placed tile's views), `signoff run --early` on both placed levels, and the floorplan and
+scan check of both levels. `.ci/run` calls it with eight threads.
 
-Not yet in `make test`: the early run of the lane, which fails its `sdc` and
-`constrained` checks on the synthesized lane netlist (port budgets of scan ports, drivers
-and loads are not yet stated per port), and the lane's floorplan check, because the lane
-has not been placed with the tile's N = 23 views.
+## Back end
+
+    make tile-final tile-views
+    make lane-final LANE_TILE_VIEWS=views
+
+take the tile to GDS and write its views from the routed tile, each corner in its own
+session, then take the lane to GDS against those views. `signoff run
+signoff/kkr_tile.toml` and `signoff run signoff/kkr_lane.toml` judge the results.
 
 ## Layout of the repository
 
@@ -56,4 +76,4 @@ has not been placed with the tile's N = 23 views.
 | `signoff/` | sign-off configurations and the locked limits |
 | `scripts/` | the project's own checks |
 | `tests/cases/` | test inputs written by the project |
-| `runs/` | the run table and run records |
+| `runs/` | the run table, run records and pictures |

@@ -331,7 +331,7 @@ module kkr_lane_tb;
   int ring_product_q [RING][SAMPLES];
   logic [479:0] ring_field_i [RING];
   logic [479:0] ring_field_q [RING][2];
-  bit ring_saturated [RING][2];
+  logic [TILES-1:0] ring_saturated [RING][2];   // tiles that clamped, for each LSB value
   bit ring_lsb [RING];
   bit ring_uncertain [RING];
 
@@ -349,6 +349,7 @@ module kkr_lane_tb;
   int amplitude_history [HISTORY];
   int sat_history [HISTORY];
   int sat_total = 0;
+  logic [TILES-1:0] sat_tiles_seen = '0;   // tiles clamped in output cycles since the test cleared it
   int clear_lo = 0;
   int clear_hi = 0;
   int sat_hi_snapshot = 0;
@@ -503,31 +504,38 @@ module kkr_lane_tb;
     longint y;
     longint real_part;
     longint imag_part;
-    bit clamped_i;
-    bit clamped_q [2];
+    logic [TILES-1:0] clamped_i;
+    logic [TILES-1:0] clamped_q [2];
     longint rounded;
     int value;
+    int tile;
     slot = slot_of(cycle_edge);
     if (!ring_accepted[slot])
       return;
     amplitude = (shadow_control & OVERRIDE) != 0 ? int'(shadow_amp) : est_amplitude;
-    clamped_i = 1'b0;
-    clamped_q[0] = 1'b0;
-    clamped_q[1] = 1'b0;
+    clamped_i = '0;
+    clamped_q[0] = '0;
+    clamped_q[1] = '0;
+    // The flags are set by plain assignment, because Icarus sets every bit of an array
+    // element when |= writes one bit of it.
     for (int m = 0; m < SAMPLES; m++) begin
+      tile = m / LANES;
       x = longint'(ring_product_i[slot][m]) - 32 * longint'(amplitude);
       y = longint'(ring_product_q[slot][m]);
       {real_part, imag_part} = rotate(m % 6, x, y);
       rounded = (real_part + 512) >>> 10;
-      clamped_i |= out_of_range(rounded);
+      if (out_of_range(rounded))
+        clamped_i[tile] = 1'b1;
       value = clamp_field(rounded);
       ring_field_i[slot][10*m +: 10] = value[9:0];
       rounded = (imag_part + 512) >>> 10;
-      clamped_q[0] |= out_of_range(rounded);
+      if (out_of_range(rounded))
+        clamped_q[0][tile] = 1'b1;
       value = clamp_field(rounded);
       ring_field_q[slot][0][10*m +: 10] = value[9:0];
       rounded = (-imag_part + 512) >>> 10;
-      clamped_q[1] |= out_of_range(rounded);
+      if (out_of_range(rounded))
+        clamped_q[1][tile] = 1'b1;
       value = clamp_field(rounded);
       ring_field_q[slot][1][10*m +: 10] = value[9:0];
     end
@@ -606,8 +614,11 @@ module kkr_lane_tb;
 
     expect_slot = slot_of(edge_index - (LATENCY - 1));
     expect_valid = ring_accepted[expect_slot];
-    if (expect_valid && ring_saturated[expect_slot][ring_lsb[expect_slot]])
-      sat_total++;
+    if (expect_valid) begin
+      sat_tiles_seen |= ring_saturated[expect_slot][ring_lsb[expect_slot]];
+      if (ring_saturated[expect_slot][ring_lsb[expect_slot]] != '0)
+        sat_total++;
+    end
     mean_history[edge_index % HISTORY] = running_mean(est_acc);
     amplitude_history[edge_index % HISTORY] = est_amplitude;
     sat_history[edge_index % HISTORY] = sat_total;
@@ -1010,6 +1021,14 @@ module kkr_lane_tb;
     return virus_state;
   endfunction
 
+  // one tile at full scale, the others at levels 0 to 48 (M below 7.0)
+  function automatic logic [383:0] tile_cycle(int full_tile);
+    logic [383:0] samples;
+    for (int m = 0; m < SAMPLES; m++)
+      samples[8*m +: 8] = (m / LANES == full_tile) ? 8'hff : 8'(rng_below(49));
+    return samples;
+  endfunction
+
   function automatic logic [383:0] make_cycle(int kind);
     logic [383:0] samples;
     case (kind)
@@ -1191,6 +1210,7 @@ module kkr_lane_tb;
   task automatic test_registers();
     logic [15:0] data;
     logic [15:0] first_read;
+    logic [15:0] last_count;
     logic [15:0] cycle_means [2];
     int first_edge;
     int ack_edge;
@@ -1364,6 +1384,43 @@ module kkr_lane_tb;
                        first_read, data, saturated));
     end
     reg_check(ADDR_SAT_HI);
+
+    // one tile saturated at a time
+    // With no amplitude subtracted a field sample's magnitude is its own M, so the full-scale
+    // tile can turn its neighbours' phase through the Hilbert window but not make them clamp.
+    configure(ADDR_CONTROL, OVERRIDE);
+    configure(ADDR_AMP_OVERRIDE, 16'h0000);
+    reg_read(ADDR_SAT_LO, last_count);
+    for (int tile = 0; tile < TILES; tile++) begin
+      saturated = 1 + tile % 3;
+      count_before = sat_total;
+      sat_tiles_seen = '0;
+      for (int cycle = 0; cycle <= 2 * saturated; cycle++)
+        offer(1'b1, tile_cycle((cycle % 2) != 0 ? tile : -1));
+      drain();
+      if (sat_tiles_seen != TILES'(1) << tile)
+        fail($sformatf("model clamps tiles %b with only tile %0d at full scale", sat_tiles_seen, tile));
+      if (sat_total - count_before != saturated)
+        fail($sformatf("model counts %0d cycles with tile %0d saturated in %0d", sat_total - count_before,
+                       tile, saturated));
+      reg_read(ADDR_SAT_LO, data);
+      if (int'(data) != int'(last_count) + saturated)
+        fail($sformatf("SAT_COUNT_LO went from %0d to %0d over %0d cycles with only tile %0d saturated",
+                       last_count, data, saturated, tile));
+      last_count = data;
+    end
+
+    // valid cycles in which no tile clamps
+    count_before = sat_total;
+    sat_tiles_seen = '0;
+    for (int cycle = 0; cycle < 40; cycle++)
+      offer(1'b1, tile_cycle(-1));
+    drain();
+    if (sat_tiles_seen != '0 || sat_total != count_before)
+      fail($sformatf("model clamps tiles %b in cycles at levels 0 to 48", sat_tiles_seen));
+    reg_read(ADDR_SAT_LO, data);
+    if (data !== last_count)
+      fail($sformatf("SAT_COUNT_LO went from %0d to %0d over 40 valid cycles with no clamp", last_count, data));
 
     // count after a short core reset in saturated traffic
     // smp_valid stays high through the reset and drops after edge R+1, so no cycle is accepted after it.
@@ -2075,8 +2132,8 @@ module kkr_lane_tb;
       ring_field_i[slot] = '0;
       ring_field_q[slot][0] = '0;
       ring_field_q[slot][1] = '0;
-      ring_saturated[slot][0] = 1'b0;
-      ring_saturated[slot][1] = 1'b0;
+      ring_saturated[slot][0] = '0;
+      ring_saturated[slot][1] = '0;
       ring_lsb[slot] = 1'b0;
       ring_uncertain[slot] = 1'b0;
       for (int m = 0; m < SAMPLES; m++) begin

@@ -26,6 +26,7 @@ export ADDITIONAL_LEFS = $(TILE_VIEWS)/kkr_tile.lef
 export ADDITIONAL_LIBS = $(TILE_VIEWS)/kkr_tile_slow.lib
 export ADDITIONAL_SLOW_LIBS = $(TILE_VIEWS)/kkr_tile_slow.lib
 export ADDITIONAL_FAST_LIBS = $(TILE_VIEWS)/kkr_tile_fast.lib
+export ADDITIONAL_GDS = $(TILE_VIEWS)/../results/asap7/kkr_tile/base/6_final.gds
 endif
 
 # FLOORPLAN

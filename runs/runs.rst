@@ -17,6 +17,7 @@ tile-1    kkr_tile      routed, sign-off    +8.7      0         -6.6      0     
 trial-4   kkr_tile      detailed placement  -3.1      -0.03     not run   not run   not run 62,532 placed
 trial-4   kkr_lane      detailed placement  -209.9    -3.22     not run   not run   not run 21,806 placed
 trial-4   kkr_lane      global route        -311      -6.97     not run   0         not run 21,806 placed
+tile-2    kkr_tile      routed, sign-off    +7.5      0         +9.9      0         0      8,605 um2 cells
 ========= ============= =================== ========= ========= ========= ========= ====== =====================
 
 Synthesis counts are from the flow's hierarchical statistics (``make tile-synth``,
@@ -161,3 +162,32 @@ now follows the flow's growth setting, and the keep-out test allows 0.01 um for
 rounding (an endcap exactly on the keep-out's edge was flagged).
 
 .. image:: lane_place.png
+
+Tile-2: the tile at 123.12 um, routed and signed off but for two items
+----------------------------------------------------------------------
+
+Trial-4 went on through the tree (hold margin 20 ps), routing (0 router violations after
+2,058 s for the route stage) and GDS, and ``signoff run signoff/kkr_tile.toml`` passed 25
+checks. Against tile-1:
+
+========================== ============== ==============
+figure                     tile-1         tile-2
+========================== ============== ==============
+tile side                  131.76 um      123.12 um
+utilization (cells, taps)  50.1%          58.8%
+setup slack, worst corner  +8.7 ps        +7.5 ps
+hold slack, worst corner   -6.6 ps        +9.9 ps
+parasitics                 32 nets open   pass
+power (virus, TT)          not run        39.3 mW
+IR (static, M6 pins)       not run        pass
+wire length                218,560 um     213,990 um
+failed checks              5              mutants, record
+========================== ============== ==============
+
+The record check needs a ``--record`` run, made after this one. The mutants' control
+draw is still 10 of 20: with every tile mutated at once, the survivors change only
+clock-gate enables (see ``runs/mutants.rst``), and the tool's proof cannot show them
+equivalent because it cuts out the ICG cell. The item stands in ``signoff/pending`` with
+a ``tool:`` reason, and ``scripts/run_gating_check.sh`` stands in for it. IR here is the
+tile alone, fed over its M6 pin shapes; the drop at each tile placement with the real
+bumps belongs to the lane's run.

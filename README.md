@@ -7,9 +7,10 @@ lane (`kkr_lane`) is eight identical hardened six-sample tiles (`kkr_tile`) arou
 level. The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, and the review of the plan is in `doc/design_review.rst`.
 
-The design is not signed off. The tile has been routed and run through the whole
-sign-off once (run tile-1, which failed on hold, parasitics, mutants and the record).
-The lane is placed and globally routed, but not yet routed.
+The design is not signed off. The tile is routed at 123.12 um and passes 25 sign-off
+checks (run tile-2). Its mutants check stays open with a `tool:` row in
+`signoff/pending`, for which `scripts/run_gating_check.sh` stands in. The lane is placed
+and globally routed, and its first routing is under way.
 
 ![lane placement](runs/lane_place.png)
 
@@ -25,18 +26,19 @@ estimator in the north-east slot.
 | latency | at most 28 cycles | 22 | bench, same runs |
 | testbench | all runs pass | 12 of 12 | `signoff run --only bench` |
 | mutants, lane | 26 of 30, 14 of 20 | pass, 6 survivors (see `runs/mutants.rst`) | `signoff run --only mutants` |
-| mutants, tile | 70% of the control draw | 50%, open | tile-1 sign-off run |
+| mutants, tile | 70% of the control draw | 50%, pending (`tool:`) | tile-2 sign-off run |
 | four-state power-up | no control output unknown | pass | `scripts/run_fourstate.sh` |
 | field accuracy | EVM at most -20 dB | -28.5 dB (N = 23), -30.6 dB (N = 31) | model tests, `runs/model_accuracy.rst` |
 | tile size | about 26,000 cells | 58,807 at N = 23 | trial-3 synthesis, `runs/runs.rst` |
 | top own cells | about 12,000 | 8,394 in a unit synthesis | `runs/runs.rst` |
 | tile setup at SS, placed | WNS -44 ps or better | -3.1 ps | trial-4 |
-| tile setup, routed, sign-off | met at every corner | +8.7 ps | tile-1 |
-| tile hold, routed, sign-off | met at every corner | -6.6 ps at six inputs, open | tile-1 |
-| tile utilization, routed | 58% | 50.1% at 131.76 um; side now 123.12 um | tile-1, trial-4 |
-| SLVT share | at most 25% per level | tile 1.54%, lane 3.85% | trial-4, trial-3 lane |
-| channel, worst column cut | no overflow | 1,254 nets, no overflow | trial-3 lane global route |
-| lane setup at SS, placed | met after routing | see `runs/runs.rst` | trial-4 lane |
+| tile setup, routed, sign-off | met at every corner | +7.5 ps | tile-2 |
+| tile hold, routed, sign-off | met at every corner | +9.9 ps | tile-2 |
+| tile utilization, routed | 58% | 58.8% at 123.12 um | tile-2 |
+| tile power, virus | | 39.3 mW | tile-2 |
+| SLVT share | at most 25% per level | tile 1.54%, lane 2.71% | trial-4 |
+| channel, worst column cut | no overflow | 1,283 nets, no overflow | trial-4 lane global route |
+| lane setup at SS, placed | met after routing | WNS -210 ps, TNS -3.2 ns (estimator) | trial-4 lane |
 | lane routing, IR, timing at all corners | met | not run | |
 
 ## Tools

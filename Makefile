@@ -5,7 +5,7 @@ PYTHON ?= python3
 BUILD ?= build
 THREADS ?= 4
 
-.PHONY: all test ci model tables crosscheck lock bench mutants fourstate early floorplan-check clean
+.PHONY: all test ci model tables crosscheck lock bench mutants fourstate gating early floorplan-check clean
 
 all: test
 
@@ -35,6 +35,9 @@ mutants:
 fourstate:
 	bash scripts/run_fourstate.sh
 
+gating:
+	bash scripts/run_gating_check.sh
+
 include flow/flow.mk
 
 # EARLY CHECKS AND FLOORPLAN TARGETS
@@ -51,7 +54,7 @@ floorplan-check: tile-place lane-place
 # CONTINUOUS INTEGRATION
 test: ci
 
-ci: model lock mutants fourstate tile-place lane-place early floorplan-check
+ci: model lock mutants fourstate gating tile-place lane-place early floorplan-check
 	signoff lock
 
 clean:

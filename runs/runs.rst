@@ -191,3 +191,13 @@ equivalent because it cuts out the ICG cell. The item stands in ``signoff/pendin
 a ``tool:`` reason, and ``scripts/run_gating_check.sh`` stands in for it. IR here is the
 tile alone, fed over its M6 pin shapes; the drop at each tile placement with the real
 bumps belongs to the lane's run.
+
+CI time
+-------
+
+``.ci/run`` from a fresh clone of a1d0e95 with an empty HOME took 1,492 s (24.9 min),
+while a lane route ran beside it on six threads: model tests, lock, the lane's bench and
+mutants (532 s), the four-state run, both levels through placement, both early runs and
+the floorplan check (92 items). The clock-gating check (about 90 s) joined CI after that
+run. The 20-minute aim is missed because the lane's global placement and the mutants
+each take about nine minutes.

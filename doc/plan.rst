@@ -373,7 +373,16 @@ Tile side. Utilization counts standard cells and taps over the core of the route
 fill and decap excluded, and must be 58%. Scan adds about 10% to the synthesized area and
 the clock tree and repair about 16%, so :math:`s` is first set from 1.3 times the
 synthesized area at 58% and confirmed on the first routed tile before the lane floorplan
-and the bump map are fixed.
+and the bump map are fixed. The first routed tile (131.76 um) held 50.1%, a growth of 1.14
+over its 7,398 um2 of synthesized cells, so the side is set from 1.14 times the
+synthesized area: 123.12 um at N = 23, giving a 669.6 x 334.8 um die, a 78.6 um channel
+and a 133.9 um keep-out.
+
+Top placement. The input registers and the estimator belong at the west end, the output
+registers and the register port in the north-east slot. Each tile takes its amplitude and
+sideband from a configuration register of its own at its column, because one register
+cannot drive the whole channel in a cycle. The output registers, with the inverter behind
+each, sit level with their pins just inside the east edge.
 
 Channel. The worst column cut of the channel carries about 1,400 nets at N = 31 (halo
 from both stages, samples and field) against about 1,900 tracks on M4 and M6 in 55 um,
@@ -395,9 +404,11 @@ Setup is judged at SS 0.63 V 100 C and hold at SS and FF, with 27 ps of setup an
 hold uncertainty and 5% OCV derates, scan flops and clock gates in.
 
 Port budgets of the tile follow from the lane floorplan. A halo value leaves a spine
-register up to four columns (about 360 um) away, so the halo inputs get 450 ps. Samples,
-configuration and field each cross only their own column, so they get 250 ps, and the log
-outputs 300 ps.
+register up to four columns away, about 360 um at s = 80 um and 530 um at s = 123 um, so
+the halo inputs get 450 ps. Samples, configuration and field each cross only their own
+column, so they get 250 ps, and the log outputs 300 ps. The placed lane at s = 123 um
+(trial-4) has no failing path into a halo input, but the 450 ps figure has not been
+derived again from buffered wire delay at that length.
 
 Power grid and IR drop
 ----------------------

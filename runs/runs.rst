@@ -184,7 +184,11 @@ wire length                218,560 um     213,990 um
 failed checks              5              mutants, record
 ========================== ============== ==============
 
-The record check needs a ``--record`` run, made after this one. The mutants' control
+The project's own checks on the routed tile: ``check_floorplan.py --level tile --stage
+routed`` passes 31 items (utilization 59.2% by its count of cells and taps), and
+``vt_share.tcl`` on ``6_final.odb`` counts 3,034 SLVT cells of 68,605 (4.42%). With the
+limit set to 0% the Vt check fails, as it should. The record check needs a ``--record``
+run, made after this one; it ended SIGNOFF OPEN with only the mutants item open. The mutants' control
 draw is still 10 of 20: with every tile mutated at once, the survivors change only
 clock-gate enables (see ``runs/mutants.rst``), and the tool's proof cannot show them
 equivalent because it cuts out the ICG cell. The item stands in ``signoff/pending`` with

@@ -5,7 +5,7 @@ PYTHON ?= python3
 BUILD ?= build
 THREADS ?= 4
 
-.PHONY: all test ci model tables crosscheck lock bench mutants fourstate gating early floorplan-check clean
+.PHONY: all test ci model tables crosscheck lock bench mutants fourstate gating scan-shift early floorplan-check clean
 
 all: test
 
@@ -37,6 +37,10 @@ fourstate:
 
 gating:
 	bash scripts/run_gating_check.sh
+
+# On the finished tile, so not part of CI.
+scan-shift:
+	bash scripts/run_scan_shift.sh
 
 include flow/flow.mk
 

@@ -205,3 +205,66 @@ mutants (532 s), the four-state run, both levels through placement, both early r
 the floorplan check (92 items). The clock-gating check (about 90 s) joined CI after that
 run. The 20-minute aim is missed because the lane's global placement and the mutants
 each take about nine minutes.
+
+Scan shift check
+----------------
+
+``scripts/run_scan_shift.sh`` simulates a shift through every chain of the routed tile
+(``6_final.v``, top ``kkr_tile``) in Icarus with the PDK's cell models. The bench holds
+``scan_en`` high and ``core_rst_n`` inactive, ties the other inputs low and clocks
+``core_clk`` at 10 ns. Each chain gets its own pseudo-random pattern of 668 bits, which is
+the longest chain plus 100. The run passes when every chain meets all of these:
+
+- ``scan_out`` repeats the pattern after exactly the listed number of clocks, with the
+  polarity given by the inverting stages on the path (one per SDFH, since it has only QN),
+- every flop holds its own pattern bit at the end, in the order of ``scan_chains.txt``,
+- each SI traces through buffers and inverters to the flop listed before it, and every
+  scan flop of the netlist is on a listed chain.
+
+``NETLIST``, ``CHAINS``, ``TOP`` and ``HOLDS`` select another netlist. Results on tile-2:
+
+===== ======= ======= ========= ======= ======
+chain listed  shifted polarity  states  result
+===== ======= ======= ========= ======= ======
+0     567     567     inverted  567     pass
+1     568     568     true      568     pass
+2     567     567     inverted  567     pass
+3     568     568     true      568     pass
+4     568     568     true      568     pass
+5     567     567     inverted  567     pass
+6     568     568     true      568     pass
+7     568     568     true      568     pass
+===== ======= ======= ========= ======= ======
+
+The run takes 65 to 95 s on a loaded machine: about 1 s to write the bench, 6 s to
+compile and 50 s or more to simulate. No chain has an inverter on its links, so the
+polarity is that of the chain length.
+
+The scan flop models get 10 ps on QN in the run-time copies, because the clock tree is
+zero-delay and a flop behind a deeper branch could otherwise take its neighbour's new
+value. Icarus gave the same result without the delay on this netlist.
+
+The first version of the bench seeded its pattern generator again for every bit, so every
+chain shifted all ones, and a swap of two SI nets between chains at the same position
+passed the shift and only the structural trace caught it. With one generator per chain
+the same netlist fails both. Three altered copies of ``6_final.v``, made under
+``build/tb/scan_shift/cases/``, all fail as they should:
+
+================================================ ======= ======= ===========
+change                                           chain   shifted states
+================================================ ======= ======= ===========
+SI of flop 100 swapped between chains 2 and 5    2, 5    none    302 of 567
+SI of flops 10 and 12 of chain 3 swapped         3       566     315 of 568
+SI of flop 200 of chain 6 tied to ``1'b0``       6       none    385 of 568
+================================================ ======= ======= ===========
+
+For example, ``NETLIST=build/tb/scan_shift/cases/cross.v WORK=build/tb/scan_shift/cross
+scripts/run_scan_shift.sh`` ends with::
+
+    2 core_clk      567    none -           302/567    FAIL
+      u_hilbert.g_lane[2].difference[3][1]$_DFF_P_.SI comes from u_hilbert.log_tree[44]$_DFF_P_.QN, listed after u_hilbert.next_arrival[34]$_DFF_P_.QN
+    SCAN SHIFT FAIL
+
+Not checked: the lane, which has no final netlist yet and whose chains 0 to 7 pass
+through the tiles (``block`` lines in its listing, which the bench generator rejects),
+and capture mode. The check is not yet in the Makefile or CI.

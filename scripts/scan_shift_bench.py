@@ -1,0 +1,312 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import random
+import re
+import sys
+from pathlib import Path
+
+OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "H", "L", "CON", "SN"}
+BUFFER = re.compile(r"^(BUF|HB\d)")
+INVERTER = re.compile(r"^(INV|CKINV)")
+PHYSICAL = re.compile(r"^(FILLER|TAPCELL|DECAP)")
+INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*)\)\s*$", re.S)
+PIN = re.compile(r"\.(\w+)\(\s*(\\\S+|[^\s()]*)\s*\)")
+DECLARATION = re.compile(r"^\s*(input|output|inout)\s*(\[(\d+):(\d+)\])?\s*(\w+)\s*$")
+SIMPLE_NAME = re.compile(r"^[A-Za-z_][A-Za-z0-9_$]*$")
+MINIMUM_OVERLAP = 32
+
+
+def unescape(name):
+    if name.startswith("\\"):
+        return name[1:].rstrip()
+    return re.sub(r"\\(.)", r"\1", name)
+
+
+def reference(name):
+    if SIMPLE_NAME.match(name):
+        return name
+    return "\\" + name + " "
+
+
+# NETLIST
+def read_netlist(path, top):
+    text = Path(path).read_text()
+    start = re.search(r"^module\s+" + re.escape(top) + r"\b", text, re.M)
+    if not start:
+        sys.exit(f"scan shift: no module {top} in {path}")
+    end = text.index("endmodule", start.end())
+    statements = text[start.end():end].split(";")[1:]
+
+    ports = {}
+    cells = {}
+    drivers = {}
+    for statement in statements:
+        declaration = DECLARATION.match(statement)
+        if declaration:
+            direction, _, msb, lsb, name = declaration.groups()
+            width = int(msb) - int(lsb) + 1 if msb else 0
+            ports[name] = (direction, width)
+            continue
+        if re.match(r"^\s*(wire|assign)\b", statement) or not statement.strip():
+            continue
+        instance = INSTANCE.match(statement)
+        if not instance:
+            sys.exit(f"scan shift: cannot read statement in {path}: {statement.strip()[:80]}")
+        cell, name, body = instance.groups()
+        pins = {pin: unescape(net) for pin, net in PIN.findall(body)}
+        name = unescape(name)
+        cells[name] = (cell, pins)
+        for pin, net in pins.items():
+            if pin in OUTPUT_PINS and net:
+                drivers[net] = (name, pin)
+    return ports, cells, drivers
+
+
+def trace(net, ports, cells, drivers):
+    """Walk back from a net through buffers and inverters to the port or cell that drives it."""
+    inversions = 0
+    for _ in range(1000):
+        if net in drivers:
+            name, pin = drivers[net]
+            cell, pins = cells[name]
+            if BUFFER.match(cell) or INVERTER.match(cell):
+                inversions += bool(INVERTER.match(cell))
+                net = pins.get("A", "")
+                continue
+            return name, pin, inversions
+        base = net.split("[")[0]
+        if base in ports and ports[base][0] == "input":
+            return net, "port", inversions
+        return None, "undriven " + net, inversions
+    return None, "loop at " + net, inversions
+
+
+# CHAIN LISTING
+def read_listing(path):
+    chains = {}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        fields = line.split()
+        if not fields:
+            continue
+        if len(fields) != 3 or not fields[0].isdigit():
+            sys.exit(f"scan shift: {path}:{number}: expected 'chain clock flop'")
+        chain, clock, name = fields
+        if clock == "block":
+            sys.exit(f"scan shift: {path}:{number}: chains through hard blocks are not supported")
+        chains.setdefault(int(chain), {"clock": clock, "flops": []})["flops"].append(unescape(name))
+    return chains
+
+
+def describe(source, pin):
+    return source if pin == "port" else f"{source}.{pin}" if source else pin
+
+
+def write(arguments):
+    ports, cells, drivers = read_netlist(arguments.netlist, arguments.top)
+    chains = read_listing(arguments.chains)
+    work = Path(arguments.work)
+    work.mkdir(parents=True, exist_ok=True)
+
+    for port in ("scan_in", "scan_out", "scan_en"):
+        if port not in ports:
+            sys.exit(f"scan shift: {arguments.top} has no port {port}")
+    width = ports["scan_in"][1]
+    if sorted(chains) != list(range(width)):
+        sys.exit(f"scan shift: listing has chains {sorted(chains)}, the netlist has {width}")
+    longest = max(len(chain["flops"]) for chain in chains.values())
+    cycles = longest + arguments.extra
+
+    # STRUCTURE
+    listed = set()
+    expectation = {"cycles": cycles, "width": width, "chains": {}, "issues": []}
+    for index, chain in sorted(chains.items()):
+        issues = []
+        previous = (f"scan_in[{index}]", "port")
+        parity = 0
+        flops = []
+        for name in chain["flops"]:
+            if name in listed:
+                issues.append(f"{name} is listed twice")
+            listed.add(name)
+            if name not in cells:
+                issues.append(f"{name} is not in the netlist")
+                flops.append({"name": name, "parity": None})
+                previous = (name, "missing")
+                continue
+            cell, pins = cells[name]
+            output = "QN" if "QN" in pins else "Q"
+            source, pin, inversions = trace(pins.get("SI", ""), ports, cells, drivers)
+            if previous[1] != "missing" and (source, pin) != previous:
+                issues.append(f"{name}.SI comes from {describe(source, pin)}, listed after {describe(*previous)}")
+            parity ^= (inversions + (output == "QN")) & 1
+            flops.append({"name": name, "parity": parity})
+            previous = (name, output)
+        source, pin, inversions = trace(f"scan_out[{index}]", ports, cells, drivers)
+        if (source, pin) != previous:
+            issues.append(f"scan_out[{index}] comes from {describe(source, pin)}, listed last is {describe(*previous)}")
+        generator = random.Random(f"{arguments.seed}:{index}")
+        pattern = "".join(generator.choice("01") for _ in range(cycles))
+        expectation["chains"][index] = {
+            "clock": chain["clock"],
+            "flops": flops,
+            "output_parity": parity ^ (inversions & 1),
+            "pattern": pattern,
+            "issues": issues,
+        }
+
+    scan_flops = {name for name, (cell, pins) in cells.items() if "SI" in pins and "GCLK" not in pins}
+    for name in sorted(scan_flops - listed):
+        expectation["issues"].append(f"scan flop {name} is on no listed chain")
+
+    (work / "expectation.json").write_text(json.dumps(expectation, indent=1))
+
+    # STIMULUS
+    with open(work / "scan_in.mem", "w") as stimulus:
+        for cycle in range(cycles):
+            bits = [expectation["chains"][index]["pattern"][cycle] for index in reversed(range(width))]
+            stimulus.write("".join(bits) + "\n")
+
+    # CELLS WITHOUT A MODEL
+    models = set()
+    for model in arguments.models:
+        models.update(re.findall(r"^\s*module\s+(\w+)", Path(model).read_text(), re.M))
+    with open(work / "physical_cells.v", "w") as physical:
+        for cell in sorted({cell for cell, _ in cells.values()} - models):
+            if PHYSICAL.match(cell):
+                physical.write(f"module {cell};\nendmodule\n")
+
+    # BENCH
+    clocks = sorted({chain["clock"] for chain in chains.values()})
+    holds = dict(item.split("=") for item in arguments.hold)
+    lines = ["`timescale 1ns/10ps", "", "module kkr_scan_shift_tb;"]
+    lines.append(f"  localparam int CYCLES = {cycles};")
+    lines.append(f"  logic [{width - 1}:0] stimulus [CYCLES];")
+    lines.append(f"  logic [{width - 1}:0] scan_in = '0;")
+    lines.append(f"  wire [{width - 1}:0] scan_out;")
+    lines.append("  logic clock = 0;")
+    lines.append("")
+    lines.append(f"  {arguments.top} dut (")
+    connections = []
+    for name, (direction, port_width) in ports.items():
+        if name in ("scan_in", "scan_out"):
+            connections.append(f"    .{name}({name})")
+        elif name == "scan_en":
+            connections.append("    .scan_en(1'b1)")
+        elif name in clocks:
+            connections.append(f"    .{name}(clock)")
+        elif name in holds:
+            connections.append(f"    .{name}({holds[name]})")
+        elif direction == "input":
+            connections.append(f"    .{name}('0)")
+        else:
+            connections.append(f"    .{name}()")
+    lines.append(",\n".join(connections))
+    lines.append("  );")
+    lines.append("")
+    lines.append("  initial begin")
+    lines.append(f'    $readmemb("{work / "scan_in.mem"}", stimulus);')
+    lines.append("    for (int cycle = 0; cycle <= CYCLES; cycle++) begin")
+    lines.append("      if (cycle < CYCLES)")
+    lines.append("        scan_in = stimulus[cycle];")
+    lines.append("      #4;")
+    lines.append('      $display("SHIFT %0d %b", cycle, scan_out);')
+    lines.append("      if (cycle == CYCLES)")
+    lines.append("        break;")
+    lines.append("      #1 clock = 1;")
+    lines.append("      #5 clock = 0;")
+    lines.append("    end")
+    for index, chain in sorted(expectation["chains"].items()):
+        for position, flop in enumerate(chain["flops"]):
+            if flop["parity"] is None:
+                continue
+            output = "QN" if "QN" in cells[flop["name"]][1] else "Q"
+            lines.append(f'    $display("STATE {index} {position} %b", dut.{reference(flop["name"])}.{output});')
+    lines.append('    $display("SHIFT DONE");')
+    lines.append("    $finish;")
+    lines.append("  end")
+    lines.append("endmodule")
+    (work / "kkr_scan_shift_tb.sv").write_text("\n".join(lines) + "\n")
+    print(f"scan shift: {width} chains, {len(listed)} flops, {cycles} shift cycles")
+
+
+# CHECK
+def shifted_length(outputs, pattern):
+    """The lag at which the output stream repeats the pattern, and its polarity."""
+    cycles = len(pattern)
+    for lag in range(0, cycles + 1 - MINIMUM_OVERLAP):
+        for polarity in (0, 1):
+            if all(outputs[cycle] == str(int(pattern[cycle - lag]) ^ polarity) for cycle in range(lag, cycles + 1)):
+                return lag, polarity
+    return None, None
+
+
+def check(arguments):
+    expectation = json.loads(Path(arguments.expectation).read_text())
+    cycles = expectation["cycles"]
+    width = expectation["width"]
+    shifts = {}
+    states = {}
+    done = False
+    for line in Path(arguments.log).read_text().splitlines():
+        fields = line.split()
+        if fields[:2] == ["SHIFT", "DONE"]:
+            done = True
+        elif len(fields) == 3 and fields[0] == "SHIFT":
+            shifts[int(fields[1])] = fields[2]
+        elif len(fields) == 4 and fields[0] == "STATE":
+            states[(fields[1], int(fields[2]))] = fields[3]
+    if not done or sorted(shifts) != list(range(cycles + 1)) or any(len(row) != width for row in shifts.values()):
+        print("scan shift: the simulation log is incomplete")
+        return 1
+
+    failed = bool(expectation["issues"])
+    for issue in expectation["issues"][:10]:
+        print("structure:", issue)
+    print(f"{'chain':>5} {'clock':<10} {'listed':>6} {'shifted':>7} {'polarity':<9} {'states':>11}  result")
+    for index, chain in sorted(expectation["chains"].items(), key=lambda item: int(item[0])):
+        length = len(chain["flops"])
+        pattern = chain["pattern"]
+        outputs = [shifts[cycle][width - 1 - int(index)] for cycle in range(cycles + 1)]
+        lag, polarity = shifted_length(outputs, pattern)
+        good = 0
+        for position, flop in enumerate(chain["flops"]):
+            state = states.get((index, position))
+            if flop["parity"] is not None and state == str(int(pattern[cycles - 1 - position]) ^ flop["parity"]):
+                good += 1
+        passed = (not chain["issues"] and lag == length and polarity == chain["output_parity"]
+                  and good == length)
+        failed |= not passed
+        print(f"{index:>5} {chain['clock']:<10} {length:>6} {lag if lag is not None else 'none':>7} "
+              f"{['true', 'inverted'][polarity] if polarity is not None else '-':<9} "
+              f"{good:>5}/{length:<5}  {'pass' if passed else 'FAIL'}")
+        for issue in chain["issues"][:3]:
+            print(f"      {issue}")
+    print("SCAN SHIFT " + ("FAIL" if failed else "PASS"))
+    return int(failed)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    commands = parser.add_subparsers(dest="command", required=True)
+    writer = commands.add_parser("write")
+    writer.add_argument("--netlist", required=True)
+    writer.add_argument("--chains", required=True)
+    writer.add_argument("--top", required=True)
+    writer.add_argument("--work", required=True)
+    writer.add_argument("--models", nargs="*", default=[])
+    writer.add_argument("--hold", nargs="*", default=[], help="port=value pairs held during the shift")
+    writer.add_argument("--extra", type=int, default=100)
+    writer.add_argument("--seed", default="kkr")
+    checker = commands.add_parser("check")
+    checker.add_argument("--expectation", required=True)
+    checker.add_argument("--log", required=True)
+    arguments = parser.parse_args()
+    if arguments.command == "write":
+        write(arguments)
+        return 0
+    return check(arguments)
+
+
+if __name__ == "__main__":
+    sys.exit(main())

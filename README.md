@@ -28,6 +28,8 @@ estimator in the north-east slot.
 | mutants, lane | 26 of 30, 14 of 20 | pass, 6 survivors (see `runs/mutants.rst`) | `signoff run --only mutants` |
 | mutants, tile | 70% of the control draw | 50%, pending (`tool:`) | tile-2 sign-off run |
 | four-state power-up | no control output unknown | pass | `scripts/run_fourstate.sh` |
+| clock gating rule | gates quiet when idle, open in reset | pass, 112 gates | `scripts/run_gating_check.sh` |
+| scan shift, tile | every chain shifts in order | 8 of 8 chains (567 and 568 flops) | `scripts/run_scan_shift.sh` on tile-2 |
 | field accuracy | EVM at most -20 dB | -28.5 dB (N = 23), -30.6 dB (N = 31) | model tests, `runs/model_accuracy.rst` |
 | tile size | about 26,000 cells | 58,807 at N = 23 | trial-3 synthesis, `runs/runs.rst` |
 | top own cells | about 12,000 | 8,394 in a unit synthesis | `runs/runs.rst` |

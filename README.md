@@ -9,14 +9,15 @@ level. The specification is `doc/plan.rst`, the ports and registers are in
 
 The design is not signed off. The tile is routed at 123.12 um and passes 25 sign-off
 checks (run tile-2). Its mutants check stays open with a `tool:` row in
-`signoff/pending`, for which `scripts/run_gating_check.sh` stands in. The lane is placed
-and globally routed, and its first routing is under way.
+`signoff/pending`, for which `scripts/run_gating_check.sh` stands in. The lane has been
+routed once (lane-1) against the routed tile's views, with one router violation left and
+its setup still missed in the estimator and at the core reset input.
 
-![lane placement](runs/lane_place.png)
+![routed lane](runs/lane_routed.png)
 
-The picture shows the placed lane of trial-4: the eight tiles in two rows, the spine
+The picture shows the routed lane of lane-1: the eight tiles in two rows, the spine
 channel between them, the keep-out at the south-west corner, and the register port and
-estimator in the north-east slot.
+estimator in the north-east slot. `runs/lane_place.png` colours the placed lane by unit.
 
 ## Status
 

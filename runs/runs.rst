@@ -18,6 +18,7 @@ trial-4   kkr_tile      detailed placement  -3.1      -0.03     not run   not ru
 trial-4   kkr_lane      detailed placement  -209.9    -3.22     not run   not run   not run 21,806 placed
 trial-4   kkr_lane      global route        -311      -6.97     not run   0         not run 21,806 placed
 tile-2    kkr_tile      routed, sign-off    +7.5      0         +9.9      0         0      8,605 um2 cells
+lane-1    kkr_lane      routed (GRT timing) -225      -1.34     +10.0     0         1      21,806 placed
 ========= ============= =================== ========= ========= ========= ========= ====== =====================
 
 Synthesis counts are from the flow's hierarchical statistics (``make tile-synth``,
@@ -268,3 +269,31 @@ scripts/run_scan_shift.sh`` ends with::
 Not checked: the lane, which has no final netlist yet and whose chains 0 to 7 pass
 through the tiles (``block`` lines in its listing, which the bench generator rejects),
 and capture mode. The check is not yet in the Makefile or CI.
+
+Lane-1: the first routed lane
+-----------------------------
+
+The lane was floorplanned and placed again against the routed tile's views
+(``make lane-final LANE_TILE_VIEWS=views``), then built its tree, routed and streamed out
+with the tile's GDS merged. Stage times: floorplan 58 s, placement 239 s, tree 310 s,
+routing 7,270 s and finish 634 s. Detailed routing went from 13,276 violations after the
+first pass to 1,611, 74 and 34, and ended at the 64th pass with one M3 metal-spacing
+marker left.
+
+* Global route: no overflow, with repair after it.
+* Setup at global route: WNS -225 ps, TNS -1.34 ns. The worst path is the ``core_rst_n``
+  pin into the reset synchronizer's first stage, which the flow bounds by one core period
+  from the pin, and then the estimator's update stage, as at placement.
+* Hold after repair: met with the 10 ps margin.
+
+The lane's whole sign-off run was started on this database at the end of the session
+(``build/signoff/lane``) and had not finished at the time of writing. Its first checks
+showed that ``signoff/kkr_lane.toml`` does not yet name the bump feed points: the
+``grid`` check fails for VDD and VSS with no ``power.sources``. ``lane_bumps.tcl`` writes
+them to ``power_sources.toml`` in the lane's results, but they are not yet carried into
+the configuration. The clock-slew item also failed in shift mode (129 ps against 60 ps at
+seven clock pins, for example ``in_valid``). Not run or not read yet: the lane's IR with
+the bumps, flat timing across both levels, skew, and the scan shift through the lane's
+chains.
+
+.. image:: lane_routed.png

@@ -286,14 +286,35 @@ marker left.
   from the pin, and then the estimator's update stage, as at placement.
 * Hold after repair: met with the 10 ps margin.
 
-The lane's whole sign-off run was started on this database at the end of the session
-(``build/signoff/lane``) and had not finished at the time of writing. Its first checks
-showed that ``signoff/kkr_lane.toml`` does not yet name the bump feed points: the
-``grid`` check fails for VDD and VSS with no ``power.sources``. ``lane_bumps.tcl`` writes
-them to ``power_sources.toml`` in the lane's results, but they are not yet carried into
-the configuration. The clock-slew item also failed in shift mode (129 ps against 60 ps at
-seven clock pins, for example ``in_valid``). Not run or not read yet: the lane's IR with
-the bumps, flat timing across both levels, skew, and the scan shift through the lane's
-chains.
+The lane's whole sign-off run (``signoff run signoff/kkr_lane.toml``, ``build/signoff/lane``)
+was started on this database at the end of the session. These checks had reported when
+the session's work was landed:
+
+=============== ============ =============================================================
+check           verdict      detail
+=============== ============ =============================================================
+lock, size,     pass         also placement, equiv, rtl, bench, parasitics, corners,
+design                       coverage, gatesim, constrained, exceptions, macros, sdc, lvs
+power           pass         each tile counted at its own run's 39.34 mW
+mutants         pass
+slack           fail         setup -99.7 ps at SS from ``core_rst_n`` into the reset
+                             synchronizer (9 endpoints, 0.37 ns in all); hold -15.3 ps at
+                             FF (20 endpoints) on spine paths into scan inputs
+electrical      fail         139 pins over the 320 ps slew limit at SS, worst 604 ps on a
+                             placement buffer
+clocks          fail         port-register skew 94 ps against 44 ps at SS (626 of 1,346
+                             port registers); clock slew 129 ps against 60 ps at 7 pins
+crossings       fail         535 crossings have no ``[[crossing]]`` entry (the reset
+                             synchronizers and the register handshake)
+grid, ir        fail, error  no ``power.sources``: ``lane_bumps.tcl`` writes the bump feed
+                             points to ``power_sources.toml`` in the lane's results, but
+                             they are not yet carried into the configuration
+routing, drc,   not read     still running
+record
+=============== ============ =============================================================
+
+The estimator paths that missed at placement and global route meet after routing at
+sign-off. Not run yet: IR with the bumps, flat timing across both levels, skew across the
+levels, and the scan shift through the lane's chains.
 
 .. image:: lane_routed.png

@@ -42,7 +42,8 @@ estimator in the north-east slot. `runs/lane_place.png` colours the placed lane 
 | SLVT share | at most 25% per level | tile 1.54%, lane 2.71% | trial-4 |
 | channel, worst column cut | no overflow | 1,283 nets, no overflow | trial-4 lane global route |
 | lane setup at SS, placed | met after routing | WNS -210 ps, TNS -3.2 ns (estimator) | trial-4 lane |
-| lane routing, IR, timing at all corners | met | not run | |
+| lane setup and hold, routed, sign-off | met at every corner | setup -99.7 ps (reset input), hold -15.3 ps, open | lane-1 |
+| lane IR with bumps | at most 1.8% (top's share) | not run: bump sources not yet in the configuration | lane-1 |
 
 ## Tools
 

@@ -382,7 +382,18 @@ Top placement. The input registers and the estimator belong at the west end, the
 registers and the register port in the north-east slot. Each tile takes its amplitude and
 sideband from a configuration register of its own at its column, because one register
 cannot drive the whole channel in a cycle. The output registers, with the inverter behind
-each, sit level with their pins just inside the east edge.
+each, sit level with their pins just inside the east edge. The sample pins sit where the
+channel meets the west edge, between the keep-out and the top row, so that no input
+register stands in the 5 um strip beside tile 0, whose clock wire would have to go round
+the tile.
+
+Estimator placement. The placer puts the estimator's accumulator and root by the
+register port, whose configuration they read, and its first stages by the input
+registers, about 460 um of wire away along the channel. The accumulator's update has
+about 610 ps of logic at SS, so it cannot carry that wire. The flow therefore places the
+``cycle_mean`` registers 60 um of wire from the accumulator and the ``cycle_sum``
+registers halfway back to the group sums, and lays out each stage's gates between its
+registers in order of logic depth (``lane_global_place.tcl``).
 
 Channel. The worst column cut of the channel carries about 1,400 nets at N = 31 (halo
 from both stages, samples and field) against about 1,900 tracks on M4 and M6 in 55 um,
@@ -425,12 +436,13 @@ not yet within 100 ps (``runs/runs.rst``). The last two additions were judged on
 lane-5 trial and lane-6, at the tree and global route, and have not yet been routed. On
 lane-6 the leaf balancing delayed a leaf whose late end, a register behind a sink buffer,
 then missed hold by 64.5 ps at global route, so the latest register below a leaf's
-driver, through its sink buffers, now bounds the delay the leaf gets (lane-7). The
-estimator's registers remain the late end of the tree (up to 100 ps after the mean),
-and its update stage the worst setup path, because the placer spreads the estimator
-between the input registers and the register port. The input registers' clock gate
-also misses its enable check: the tree builder places the gate among its registers,
-away from the ``smp_valid`` pin.
+driver, through its sink buffers, now bounds the delay the leaf gets (lane-7).
+
+The input registers' clock gate is clocked ahead of its registers, and its enable is
+``smp_valid``, late in its port budget. The tree stage therefore moves the OR that forms
+the enable, and any buffers after it, beside the gate where the tree left it, and feeds
+the OR from the pin's first buffer, ahead of the buffers that carry ``smp_valid`` along
+the channel.
 
 Setup is judged at SS 0.63 V 100 C and hold at SS and FF, with 27 ps of setup and 8 ps of
 hold uncertainty and 5% OCV derates, scan flops and clock gates in.

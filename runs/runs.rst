@@ -28,6 +28,10 @@ lane-4  kkr_lane      detailed route,      -224.6   -2.14    -32.3     0        
 lane-5  kkr_lane      global route (trial) -305.6   -4.56    +10.0     0        not run 26,968 at GRT
 lane-6  kkr_lane      global route         -222.7   -2.07    -64.5     0        not run lane-4's placement
 lane-7  kkr_lane      global route         -227.6   -2.15    +10.0     0        not run lane-4's placement
+lane-9  kkr_lane      global route (trial) -183.2   -0.97    +7.2      0        not run own placement
+lane-10 kkr_lane      global route (trial) -122.9   -0.39    -18.4     0        not run own placement
+lane-11 kkr_lane      global route (trial) -293.9   -0.30    +10.0     0        not run own floorplan
+lane-12 kkr_lane      tree (trial)         -6.9     -0.02    +10.0     not run  not run lane-11's placement
 ======= ============= ==================== ======== ======== ========= ======== ======= ========================
 
 Synthesis counts are from the flow's hierarchical statistics (``make tile-synth``,
@@ -705,3 +709,49 @@ detailed route): no overflow, setup -227.6 ps (``accum[27]``, 28 endpoints, TNS
 lane-6's -64.5 ps after 637 and lane-4's -32.3 ps after 700. So on this placement the
 committed tree meets hold at global route and leaves the estimator's setup, the input
 gate's enable and 35 early port registers open. It has not been routed in detail.
+
+Lane-9 to lane-12: estimator stages, sample pins and the input gate's enable
+-----------------------------------------------------------------------------
+
+These trials ran the lane from its floorplan through global route in a scratch work
+area, against tile-3's final views, at three or four threads beside signoff-2, with the
+flow of b5c29e3 plus the changes below. Lane-7's update stage missed because the
+estimator's registers sat where the placer left them: ``group_rows`` and ``cycle_sum``
+by the input registers (x = 203 and 258 um), ``accum`` and the root by the register
+port (549, 303), and ``cycle_mean`` split between the two, so one stage carried 400 um
+of wire on top of about 610 ps of logic.
+
+* Lane-9: the ``cycle_mean`` registers moved 100 um of wire from the accumulator after
+  global placement, and the scale stage's gates laid out between ``cycle_sum`` and them
+  by logic depth. The OR that forms the input gate's enable moved beside the gate after
+  the tree.
+* Lane-10: the ``cycle_sum`` registers also moved, halfway between the group sums and
+  ``cycle_mean``, which now stands 60 um from the accumulator, with both stages' gates
+  laid out by depth.
+* Lane-11: lane-10, with the timing-driven placer's buffers after ``cycle_mean`` pulled
+  beside it (lane-10's path to ``accum[27]`` ran through two of them left 130 um off the
+  way), and the sample pins confined to the west edge between the keep-out and the top
+  row. In lane-10, ``in_data[380]`` stood in the 5 um strip beside tile 0, and its clock
+  wire went round the tile (186 ps behind its leaf at FF), so hold missed by 18.4 ps.
+* Lane-12: lane-11's placement, with the enable's OR and the buffer after it both moved
+  beside the gate and the OR fed from ``smp_valid``'s first buffer. In lane-11 only the
+  buffer had moved, leaving the OR 220 um away among ``smp_valid``'s other loads.
+
+=================================== ========== ========== ========== ========== ==========
+figure                              lane-7     lane-9     lane-10    lane-11    lane-12
+=================================== ========== ========== ========== ========== ==========
+setup at placement (ps)             -357.3     -166.6     -129.7     -14.2      as lane-11
+setup after the tree (ps)           -336.1     -91.7      -42.4      -344.2     -6.9
+port registers beyond 44.4 ps       35         34         60         1          1
+setup at global route (ps)          -227.6     -183.2     -122.9     -293.9     see below
+worst endpoint at global route      accum[27]  accum[27]  ENA        ENA
+failing endpoints at global route   28         21         26         3
+hold at global route (ps)           +10.0      +7.2       -18.4      +10.0
+hold buffers at global route        325        438        676        589
+=================================== ========== ========== ========== ========== ==========
+
+Lane-11's three failing endpoints at global route are the enable (-293.9 ps) and two
+that miss by 5.3 ps together. None has global-route overflow (M2 at 28.4 to 29.5%).
+These changes are the committed flow after b5c29e3. None of the trials was routed in
+detail, so signoff-2 below still shows lane-7's flow.
+

@@ -52,6 +52,7 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY_LB_ADDON = 0.2
 export POST_GLOBAL_PLACE_TCL = flow/scripts/lane_global_place.tcl
 export LANE_OUTPUT_INSET = 12
+export LANE_MEAN_REACH = 60
 export POST_DETAIL_PLACE_TCL = flow/scripts/place_repair.tcl
 # Long channel nets gained up to 50% of slew from placement estimates to extraction in
 # lane-1, so repair aims below the limits.
@@ -69,6 +70,8 @@ export SCAN_ASYNC_PORTS = core_rst_n mgmt_rst_n
 export PRE_CTS_TCL = flow/scripts/cts_wire.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/scripts/lane_cts.tcl
+export LANE_INPUT_GATE = u_input_gate.u_icg
+export LANE_INPUT_GATE_PIN = smp_valid
 export KKR_FLOW_SDC = flow/sdc/kkr_lane.flow.sdc
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
 # One tile to a macro cluster (-macro_clustering_size 1) crashed the tree builder while

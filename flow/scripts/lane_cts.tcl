@@ -41,4 +41,63 @@ set corner [expr {[dict exists $means slow] ? "slow" : [lindex [dict keys $means
   $::env(CLOCK_LEAF_TOLERANCE) $::env(CLOCK_DELAY_STEP) $::env(CLOCK_DELAY_BUFFER) $::env(CLOCK_LEAF_ROUNDS)
 ::kkr_clock_report core_clk $corner
 
+# INPUT GATE ENABLE
+# The input gate's enable is smp_valid, late in its port budget, ORed with the
+# synchronized reset, and the gate is clocked ahead of its registers. Placed among
+# smp_valid's other loads, the OR took the enable 250 um out of its way (lane-7: ENA
+# -153 ps at global route), and a buffer between the two moved alone left the OR 220 um
+# away (lane-11 trial: -344 ps after the tree). So the OR and any buffers after it go
+# beside the gate where the tree left it, and the OR takes smp_valid straight from the
+# pin's first buffer, ahead of the buffers that serve the channel.
+proc ::lane_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return NULL
+}
+
+proc ::lane_input_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { return [$iterm getNet] }
+  }
+  return NULL
+}
+
+set gate [$block findInst $::env(LANE_INPUT_GATE)]
+set pin [$block findBTerm $::env(LANE_INPUT_GATE_PIN)]
+if {$gate eq "NULL" || $pin eq "NULL"} {
+  error "lane cts: no $::env(LANE_INPUT_GATE) or no $::env(LANE_INPUT_GATE_PIN)"
+}
+lassign [$gate getLocation] x y
+set net [[$gate findITerm ENA] getNet]
+while {1} {
+  set driver [::lane_driver $net]
+  if {$driver eq "NULL"} {
+    error "lane cts: [$net getName] has no driver"
+  }
+  set logic [$driver getInst]
+  $logic setLocation $x $y
+  if {![string match BUF* [[$logic getMaster] getName]]} break
+  set net [::lane_input_net $logic]
+}
+set taken 0
+foreach iterm [$logic getITerms] {
+  if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+  set chain [list [$iterm getNet]]
+  while {[lindex $chain end] ne [$pin getNet]} {
+    set driver [::lane_driver [lindex $chain end]]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+    lappend chain [::lane_input_net [$driver getInst]]
+  }
+  if {[lindex $chain end] ne [$pin getNet] || [llength $chain] < 3} continue
+  $iterm disconnect
+  $iterm connect [lindex $chain end-1]
+  incr taken
+}
+if {!$taken} {
+  puts "lane cts: [$logic getName] already takes $::env(LANE_INPUT_GATE_PIN) from the pin's first buffer"
+}
+puts [format "lane cts: %s and its enable beside %s at (%.1f, %.1f) um" [$logic getName] [$gate getName] \
+  [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+
 source flow/scripts/cts_repair.tcl

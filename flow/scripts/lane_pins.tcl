@@ -59,9 +59,12 @@ proc place_edge {pins edge low high layers} {
 }
 
 # SAMPLE INPUT, WEST
-# Above the keep-out, from the channel up to the top row.
+# Above the keep-out and below the top row, where the channel meets the edge. Beside the
+# top row, the input registers sat in the 5 um strip west of tile 0, and their clock
+# wires went round the tile (lane-10 trial: in_data[380] 186 ps behind its leaf at FF,
+# hold -23.9 ps at global route).
 place_edge [concat smp_valid [bus_bits smp_data]] west \
-  [expr {$keepout + $margin}] [expr {$height - $margin}] {M4 M6}
+  [expr {$keepout + $margin}] [expr {$height - $margin - $side}] {M4 M6}
 
 # FIELD OUTPUT, EAST
 # Beside the channel and the north-east slot, where the output registers are. I and Q

@@ -38,23 +38,23 @@ collect() {
 run fourstate bash scripts/run_fourstate.sh
 run gating bash scripts/run_gating_check.sh
 
-# BUILD
+# BUILD, SIGN-OFF AND THE PROJECT'S OWN SCRIPTS
+# Each sign-off run and script starts as soon as its level is built, beside the next build
+# step. None of them reads the lane's own views.
 step tile-build make tile-views NUM_CORES="$cores"
+run tile-signoff signoff run signoff/kkr_tile.toml -j 3 --record --out build/signoff/tile
 run scan-shift bash scripts/run_scan_shift.sh
 run virus-rank-tile "${PYTHON_EXE:-python3}" scripts/virus_rank.py --level tile --slots 11-14 \
   --out build/power-rank-tile
 step lane-build make lane-final LANE_TILE_VIEWS=views NUM_CORES="$cores"
-step lane-sources make lane-sources-check LANE_TILE_VIEWS=views
-step lane-views make lane-views LANE_TILE_VIEWS=views
-step vt-share make vt-share LANE_TILE_VIEWS=views
-
-# SIGN-OFF AND THE PROJECT'S OWN SCRIPTS
-run tile-signoff signoff run signoff/kkr_tile.toml --record --out build/signoff/tile
 run lane-signoff signoff run signoff/kkr_lane.toml --out build/signoff/lane
 run scan-shift-lane make scan-shift-lane
 run floorplan "${PYTHON_EXE:-python3}" scripts/check_floorplan.py --level both --stage routed
 run flat-timing bash scripts/flat_timing.sh
 run virus-rank-lane "${PYTHON_EXE:-python3}" scripts/virus_rank.py --level lane --out build/power-rank-lane
+step lane-sources make lane-sources-check LANE_TILE_VIEWS=views
+step lane-views make lane-views LANE_TILE_VIEWS=views
+step vt-share make vt-share LANE_TILE_VIEWS=views
 collect
 step ir-placements "${PYTHON_EXE:-python3}" scripts/ir_placements.py --tile build/signoff/tile --lane build/signoff/lane
 

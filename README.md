@@ -12,12 +12,14 @@ The design is not signed off. The tile, rebuilt from a clean checkout by `make s
 but mutants, whose item stays open under a `tool:` row in `signoff/pending`
 (`runs/signoff_tile-3.txt`). The lane's last whole sign-off run is lane-1's, which ends
 SIGNOFF FAIL with 23 checks passed, router and DRC markers, and its slack, clocks and
-electrical checks open (`runs/signoff_lane-1.txt`). Since then the lane's tree stage
-balances its port registers and tile clock pins against the mean arrival; judged at
-global route (lane-7, not yet routed in detail) it meets hold, and its open paths are the
-estimator's update stage (-227.6 ps), the input gate's enable and 35 early port registers
-(`runs/runs.rst`). Every open item
-stands in `signoff/pending` with its figure.
+electrical checks open (`runs/signoff_lane-1.txt`). Since then the lane's flow balances
+its port registers and tile clock pins against the mean arrival in the tree stage, lays
+out the estimator's stages along the channel, keeps the sample pins beside the channel
+and places the input gate's enable beside the gate. In the lane-12 trial, judged at
+global route and not yet routed in detail, hold is met, one port register lies beyond
+44 ps of the mean and setup misses by 32.5 ps at most, on a scan output's budget, where
+lane-7 missed by 227.6 ps in the estimator (`runs/runs.rst`). Every open item stands in
+`signoff/pending` with its figure.
 
 ![routed lane](runs/lane_routed.png)
 
@@ -43,9 +45,9 @@ the north-east slot.
 | top own cells | about 12,000 | 8,394 in a unit synthesis | `runs/runs.rst` |
 | tile setup and hold | met at every corner, both modes | setup +7.5 ps at SS (func), hold +9.9 ps at FF; 30 of 30 slack items pass | tile-3 sign-off |
 | tile utilization | 58% | 59.2% at 123.12 um | tile-3 sign-off |
-| lane setup and hold | met at every corner, both modes | setup -80.2 ps at SS (input gate enable), hold -15.3 ps at FF, open | lane-1 sign-off |
+| lane setup and hold | met at every corner, both modes | setup -80.2 ps at SS (input gate enable), hold -15.3 ps at FF, open; at global route in the lane-12 trial setup -32.5 ps (`scan_out[4]`), hold +10.0 ps | lane-1 sign-off; lane-12 trial, flow timer |
 | skew across both levels | at most 100 ps | 243.6 ps at SS, 162.4 ps at FF, open (`signoff/pending`) | `scripts/flat_timing.sh` on lane-1 |
-| port-register skew, lane | within 44 ps of the mean | 94 ps at SS, open; 3 of 1,346 port registers beyond 44.4 ps at the tree with the new tree stage, not yet routed | lane-1 sign-off; lane-6 tree stage |
+| port-register skew, lane | within 44 ps of the mean | 94 ps at SS, open; 1 of 1,346 port registers beyond 44.4 ps at the tree in the lane-12 trial, not yet routed | lane-1 sign-off; lane-12 trial |
 | SLVT share | at most 25% per level | tile 4.42%, lane 4.21% | `vt_share.tcl` on tile-3 and lane-1 |
 | static IR, tile plus top | at most 3% per rail at 1.25 x virus | worst 2.41% (VDD, u_tile_3) | `scripts/ir_placements.py`, tile-2 and lane-1 |
 | virus power | more than every other bench run | tile 39.3 mW (+4.8% over the workload), lane cells 44.9 mW (+10.9%) | `scripts/virus_rank.py`, tile-3 (the same as tile-2) and lane-1 |
@@ -83,10 +85,11 @@ levels. `.ci/run` calls it with eight threads.
 builds the tile to GDS and writes its views (each corner in a session of its own), builds
 the lane to GDS against them and writes its views, then runs `signoff run` on both levels
 and the project's own scripts side by side, and ends with one table of results
-(`scripts/signoff_all.sh`, logs and `summary.txt` in `build/signoff-all/`). Its first run
-from a clean checkout (signoff-1, at 40be243) built the tile in 7,184 s and was stopped
-in the lane's detailed routing, so the time of a whole run is not yet measured
-(`runs/runs.rst`). The stages can also be run one by one:
+(`scripts/signoff_all.sh`, logs and `summary.txt` in `build/signoff-all/`). Each level's
+sign-off run and scripts start as soon as that level is built. Neither run from a clean
+checkout has ended yet: signoff-1 (40be243) and signoff-2 (b5c29e3) built the tile in
+7,184 s and 5,831 s and were stopped in the lane's detailed routing, so the time of a
+whole run is not yet measured (`runs/runs.rst`). The stages can also be run one by one:
 
     make tile-final tile-views
     make lane-final lane-views LANE_TILE_VIEWS=views

@@ -3,6 +3,10 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 cores=${NUM_CORES:-8}
+# The tile builds with nothing heavy beside it but the two RTL checks, so it takes the
+# machine's other cores; the lane builds beside the tile's sign-off run and virus ranking,
+# and its detailed router peaks at 44 GB on eight threads, so it keeps eight.
+tile_cores=${TILE_CORES:-13}
 out=build/signoff-all
 rm -rf "$out"
 mkdir -p "$out"
@@ -41,7 +45,7 @@ run gating bash scripts/run_gating_check.sh
 # BUILD, SIGN-OFF AND THE PROJECT'S OWN SCRIPTS
 # Each sign-off run and script starts as soon as its level is built, beside the next build
 # step. None of them reads the lane's own views.
-step tile-build make tile-views NUM_CORES="$cores"
+step tile-build make tile-views NUM_CORES="$tile_cores"
 run tile-signoff signoff run signoff/kkr_tile.toml -j 3 --record --out build/signoff/tile
 run scan-shift bash scripts/run_scan_shift.sh
 run virus-rank-tile "${PYTHON_EXE:-python3}" scripts/virus_rank.py --level tile --slots 11-14 \

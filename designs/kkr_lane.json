@@ -12,6 +12,7 @@
     "rtl/kkr_carrier.sv",
     "rtl/kkr_tile.sv",
     "rtl/kkr_config_reg.sv",
+    "rtl/kkr_column_ctrl.sv",
     "rtl/kkr_spine.sv",
     "rtl/kkr_amp_est.sv",
     "rtl/kkr_regs.sv",

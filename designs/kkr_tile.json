@@ -29,6 +29,7 @@
     "files": [
       "rtl/kkr_sync.sv",
       "rtl/kkr_config_reg.sv",
+      "rtl/kkr_column_ctrl.sv",
       "rtl/kkr_spine.sv",
       "rtl/kkr_amp_est.sv",
       "rtl/kkr_regs.sv",

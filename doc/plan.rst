@@ -292,7 +292,9 @@ Each reset is asserted at its pin and synchronized in its own domain by ``kkr_sy
 release. ASAP7 scan flops have no asynchronous reset, so the control flops, the
 estimator's state and the log output registers use the synchronized reset
 synchronously, and other datapath flops have none. The top registers the core reset once
-more in the spine before it reaches the tiles.
+more in the spine before it reaches the tiles, in one copy at each tile's column, beside
+that column's copy of the sample valid, since one register cannot drive the whole channel
+in a cycle.
 
 Core reset alone
    Let R be the first core edge at which ``core_rst_n`` is sampled high. Input cycles

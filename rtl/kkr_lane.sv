@@ -77,8 +77,8 @@ module kkr_lane
 
   // SPINE
 
-  logic                            tile_rst_n;
-  logic                            tile_smp_valid;
+  logic [TILES-1:0]                tile_rst_n;
+  logic [TILES-1:0]                tile_smp_valid;
   logic [SAMPLES*SAMPLE_WIDTH-1:0] tile_smp_data;
   logic [SAMPLES*LOG_WIDTH-1:0]    log_data;
   logic [TILES*HALO_BITS-1:0]      halo_past;
@@ -179,11 +179,11 @@ module kkr_lane
 
   kkr_tile u_tile_0 (
     .core_clk   (core_clk),
-    .core_rst_n (tile_rst_n),
+    .core_rst_n (tile_rst_n[0]),
     .scan_en    (scan_en),
     .scan_in    (scan_in[TILE_CHAINS-1:0]),
     .scan_out   (tile_scan[0]),
-    .smp_valid  (tile_smp_valid),
+    .smp_valid  (tile_smp_valid[0]),
     .smp_data   (tile_smp_data[0 * TILE_SAMPLE_BITS +: TILE_SAMPLE_BITS]),
     .log_data   (log_data[0 * TILE_LOG_BITS +: TILE_LOG_BITS]),
     .halo_past  (halo_past[0 * HALO_BITS +: HALO_BITS]),
@@ -198,11 +198,11 @@ module kkr_lane
 
   kkr_tile u_tile_1 (
     .core_clk   (core_clk),
-    .core_rst_n (tile_rst_n),
+    .core_rst_n (tile_rst_n[1]),
     .scan_en    (scan_en),
     .scan_in    (tile_scan[0]),
     .scan_out   (tile_scan[1]),
-    .smp_valid  (tile_smp_valid),
+    .smp_valid  (tile_smp_valid[1]),
     .smp_data   (tile_smp_data[1 * TILE_SAMPLE_BITS +: TILE_SAMPLE_BITS]),
     .log_data   (log_data[1 * TILE_LOG_BITS +: TILE_LOG_BITS]),
     .halo_past  (halo_past[1 * HALO_BITS +: HALO_BITS]),
@@ -217,11 +217,11 @@ module kkr_lane
 
   kkr_tile u_tile_2 (
     .core_clk   (core_clk),
-    .core_rst_n (tile_rst_n),
+    .core_rst_n (tile_rst_n[2]),
     .scan_en    (scan_en),
     .scan_in    (tile_scan[1]),
     .scan_out   (tile_scan[2]),
-    .smp_valid  (tile_smp_valid),
+    .smp_valid  (tile_smp_valid[2]),
     .smp_data   (tile_smp_data[2 * TILE_SAMPLE_BITS +: TILE_SAMPLE_BITS]),
     .log_data   (log_data[2 * TILE_LOG_BITS +: TILE_LOG_BITS]),
     .halo_past  (halo_past[2 * HALO_BITS +: HALO_BITS]),
@@ -236,11 +236,11 @@ module kkr_lane
 
   kkr_tile u_tile_3 (
     .core_clk   (core_clk),
-    .core_rst_n (tile_rst_n),
+    .core_rst_n (tile_rst_n[3]),
     .scan_en    (scan_en),
     .scan_in    (tile_scan[2]),
     .scan_out   (tile_scan[3]),
-    .smp_valid  (tile_smp_valid),
+    .smp_valid  (tile_smp_valid[3]),
     .smp_data   (tile_smp_data[3 * TILE_SAMPLE_BITS +: TILE_SAMPLE_BITS]),
     .log_data   (log_data[3 * TILE_LOG_BITS +: TILE_LOG_BITS]),
     .halo_past  (halo_past[3 * HALO_BITS +: HALO_BITS]),
@@ -255,11 +255,11 @@ module kkr_lane
 
   kkr_tile u_tile_4 (
     .core_clk   (core_clk),
-    .core_rst_n (tile_rst_n),
+    .core_rst_n (tile_rst_n[4]),
     .scan_en    (scan_en),
     .scan_in    (tile_scan[3]),
     .scan_out   (tile_scan[4]),
-    .smp_valid  (tile_smp_valid),
+    .smp_valid  (tile_smp_valid[4]),
     .smp_data   (tile_smp_data[4 * TILE_SAMPLE_BITS +: TILE_SAMPLE_BITS]),
     .log_data   (log_data[4 * TILE_LOG_BITS +: TILE_LOG_BITS]),
     .halo_past  (halo_past[4 * HALO_BITS +: HALO_BITS]),
@@ -274,11 +274,11 @@ module kkr_lane
 
   kkr_tile u_tile_5 (
     .core_clk   (core_clk),
-    .core_rst_n (tile_rst_n),
+    .core_rst_n (tile_rst_n[5]),
     .scan_en    (scan_en),
     .scan_in    (tile_scan[4]),
     .scan_out   (tile_scan[5]),
-    .smp_valid  (tile_smp_valid),
+    .smp_valid  (tile_smp_valid[5]),
     .smp_data   (tile_smp_data[5 * TILE_SAMPLE_BITS +: TILE_SAMPLE_BITS]),
     .log_data   (log_data[5 * TILE_LOG_BITS +: TILE_LOG_BITS]),
     .halo_past  (halo_past[5 * HALO_BITS +: HALO_BITS]),
@@ -293,11 +293,11 @@ module kkr_lane
 
   kkr_tile u_tile_6 (
     .core_clk   (core_clk),
-    .core_rst_n (tile_rst_n),
+    .core_rst_n (tile_rst_n[6]),
     .scan_en    (scan_en),
     .scan_in    (tile_scan[5]),
     .scan_out   (tile_scan[6]),
-    .smp_valid  (tile_smp_valid),
+    .smp_valid  (tile_smp_valid[6]),
     .smp_data   (tile_smp_data[6 * TILE_SAMPLE_BITS +: TILE_SAMPLE_BITS]),
     .log_data   (log_data[6 * TILE_LOG_BITS +: TILE_LOG_BITS]),
     .halo_past  (halo_past[6 * HALO_BITS +: HALO_BITS]),
@@ -312,11 +312,11 @@ module kkr_lane
 
   kkr_tile u_tile_7 (
     .core_clk   (core_clk),
-    .core_rst_n (tile_rst_n),
+    .core_rst_n (tile_rst_n[7]),
     .scan_en    (scan_en),
     .scan_in    (tile_scan[6]),
     .scan_out   (tile_scan[7]),
-    .smp_valid  (tile_smp_valid),
+    .smp_valid  (tile_smp_valid[7]),
     .smp_data   (tile_smp_data[7 * TILE_SAMPLE_BITS +: TILE_SAMPLE_BITS]),
     .log_data   (log_data[7 * TILE_LOG_BITS +: TILE_LOG_BITS]),
     .halo_past  (halo_past[7 * HALO_BITS +: HALO_BITS]),

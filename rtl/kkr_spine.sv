@@ -8,8 +8,8 @@ module kkr_spine
 
   input  logic                            in_valid,
   input  logic [SAMPLES*SAMPLE_WIDTH-1:0] in_data,
-  output logic                            tile_rst_n,
-  output logic                            tile_smp_valid,
+  output logic [TILES-1:0]                tile_rst_n,
+  output logic [TILES-1:0]                tile_smp_valid,
   output logic [SAMPLES*SAMPLE_WIDTH-1:0] tile_smp_data,
 
   input  logic [SAMPLES*LOG_WIDTH-1:0]    log_data,
@@ -35,23 +35,23 @@ module kkr_spine
   localparam int TILE_FIELD_BITS = LANES * FIELD_WIDTH;
   localparam int HALO_BITS = HALO * LOG_WIDTH;
 
-  // TILE RESET
-  // A register in the channel drives the reset net to the eight tiles, so that net gets
-  // a full cycle. The tiles therefore leave reset one edge after the top.
-
-  always_ff @(posedge core_clk) begin
-    tile_rst_n <= rst_n;
+  // TILE RESET AND SAMPLE VALID
+  // Each tile has its own copy of the reset and the sample valid at its column, as it has
+  // of the configuration, since one register cannot drive the whole channel in a cycle
+  // (signoff-3: the one reset register missed the tile's budget at tile 4 by 42.7 ps).
+  // The copies are separate instances, which keeps synthesis from merging them. The
+  // tiles leave reset one edge after the top.
+  for (genvar k = 0; k < TILES; k++) begin : g_column
+    kkr_column_ctrl u_column (
+      .core_clk       (core_clk),
+      .rst_n          (rst_n),
+      .in_valid       (in_valid),
+      .tile_rst_n     (tile_rst_n[k]),
+      .tile_smp_valid (tile_smp_valid[k])
+    );
   end
 
   // SAMPLE TRANSPORT
-
-  always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
-      tile_smp_valid <= 1'b0;
-    end else begin
-      tile_smp_valid <= in_valid;
-    end
-  end
 
   for (genvar k = 0; k < TILES; k++) begin : g_sample
     logic                        sample_clk;
@@ -129,11 +129,11 @@ module kkr_spine
 
   // FIELD TRANSPORT
   // Valid and saturation are also cleared by the tiles' own reset, which ends one edge
-  // later than the top's. A one-cycle reset would otherwise let a tile's last output
+  // later than the top's (tile 0's copy, whose valid this register takes). A one-cycle reset would otherwise let a tile's last output
   // through.
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n || !tile_rst_n) begin
+    if (!rst_n || !tile_rst_n[0]) begin
       field_valid <= 1'b0;
       sat <= 1'b0;
     end else begin

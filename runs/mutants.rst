@@ -25,6 +25,16 @@ here.
 106 control ``kkr_carrier``: the amplitude gate's valid term stuck at 1.
 === ======= ============================================================================
 
+With the per-column tile reset and sample valid registers (``kkr_column_ctrl``), the RTL
+changed and so did the draw: the same check, run at that commit with two cores in
+1,295 s, caught 29 of 30 in the whole draw and 15 of 20 in the control draw (two others
+proved equivalent). The survivors are 27 (a carry stuck at 0 in tile 3's exponential
+carry-save tree, bit 5 of 22 of a level's ``b`` operand), 90 and 92 (the same texts as
+above), 96 and 101 (the phasor's reset term inverted in a stage gate's enable, in tiles 5
+and 7, as 97 and 102 were) and 106 (the same text as above). Survivor 27 was not run
+through the table in Python as survivor 25 was, so whether its carry can reach the
+rounded magnitude is not settled.
+
 Mutants 90, 97, 102 and 106 change only when flops without reset load. Every such
 flop is loaded again by its own valid before its value is used, so the only differences
 at the pins fall in ``fld_i`` and ``fld_q`` between a core reset and the first valid

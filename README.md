@@ -60,6 +60,12 @@ signed off with. One change after lane-1, an input clock gate per tile, was trie
 lane-2 and taken back (`runs/runs.rst`). From the freeze on, an RTL change needs a reason
 from a report, a review finding or a failing test, and the run record names it.
 
+Changes since the freeze:
+
+| change | reason | files |
+|---|---|---|
+| the tile reset and the tiles' sample valid are registered once for each tile, at its column (`kkr_column_ctrl`), in place of one register each for all eight tiles | signoff-3's lane sign-off: setup -42.7 ps from the one reset register into `u_tile_4/core_rst_n`, against the tile's port budget, which counts from a spine register at the tile's own column, as for the configuration | `rtl/kkr_column_ctrl.sv`, `rtl/kkr_spine.sv`, `rtl/kkr_lane.sv` |
+
 ## Tools
 
 The project needs the installed OpenROAD-flow-scripts with its ASAP7 platform, Yosys

@@ -53,6 +53,7 @@ export PLACE_DENSITY_LB_ADDON = 0.2
 export POST_GLOBAL_PLACE_TCL = flow/scripts/lane_global_place.tcl
 export LANE_OUTPUT_INSET = 12
 export LANE_MEAN_REACH = 60
+export LANE_COLUMN_INSET = 3
 export POST_DETAIL_PLACE_TCL = flow/scripts/place_repair.tcl
 # Long channel nets gained up to 50% of slew from placement estimates to extraction in
 # lane-1, so repair aims below the limits.
@@ -98,9 +99,11 @@ export SKIP_REPORT_METRICS = 1
 
 # ROUTING
 export SKIP_INCREMENTAL_REPAIR = 0
-# lane-1 reached its last two markers by iteration 27 and spent another 40 minutes on
-# them, so the router stops at 30.
-export DETAILED_ROUTE_END_ITERATION = 30
+# The router's first stubborn-tiles pass (the ninth) took its memory from 19 GB past the
+# machine's 47 GB on eight threads, and the kernel stopped it twice (lane-2; signoff-4,
+# with 41 markers left after the eighth pass), so the router stops after eight passes
+# and the markers it leaves stay open for the ECO stage.
+export DETAILED_ROUTE_END_ITERATION = 8
 
 # FINISH
 export PRE_FINAL_REPORT_TCL = flow/scripts/lane_layer_rc.tcl

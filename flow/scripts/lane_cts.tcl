@@ -173,11 +173,29 @@ proc ::lane_input_net {inst} {
   return NULL
 }
 
+# Repair at placement may clone the gate (clone_1_u_input_gate.u_icg, 24 um from the pin
+# while the gate stood 238 um in, run signoff-4), and with the OR beside the gate the
+# clone's enable went 238 um in and back (-72.2 ps on its global-route database). So the OR goes
+# beside whichever of the gate and its clones lies nearest the pin, which on the way to
+# the farthest one costs no extra wire.
 set gate [$block findInst $::env(LANE_INPUT_GATE)]
 set pin [$block findBTerm $::env(LANE_INPUT_GATE_PIN)]
 if {$gate eq "NULL" || $pin eq "NULL"} {
   error "lane cts: no $::env(LANE_INPUT_GATE) or no $::env(LANE_INPUT_GATE_PIN)"
 }
+lassign [$pin getFirstPinLocation] found pin_x pin_y
+set nearest ""
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {$name ne $::env(LANE_INPUT_GATE) && ![string match "clone_*_$::env(LANE_INPUT_GATE)" $name]} continue
+  lassign [$inst getLocation] gate_x gate_y
+  set distance [expr {abs($gate_x - $pin_x) + abs($gate_y - $pin_y)}]
+  if {$nearest eq "" || $distance < [lindex $nearest 0]} { set nearest [list $distance $inst] }
+  puts [format "lane cts: input gate %s at (%.1f, %.1f) um, %.1f um from %s" $name \
+    [expr {double($gate_x) / $dbu}] [expr {double($gate_y) / $dbu}] [expr {double($distance) / $dbu}] \
+    $::env(LANE_INPUT_GATE_PIN)]
+}
+set gate [lindex $nearest 1]
 lassign [$gate getLocation] x y
 set net [[$gate findITerm ENA] getNet]
 while {1} {

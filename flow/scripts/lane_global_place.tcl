@@ -45,6 +45,61 @@ if {$ports == 0 || $moved < $ports} {
 }
 puts [format "lane global place: %d output registers moved beside their pins" $moved]
 
+# COLUMN REGISTERS BESIDE THEIR TILE
+# Each tile's copies of the tile reset and the sample valid (g_column) drive one tile pin
+# within the tile's port budget, and take their own inputs a whole cycle ahead. Global
+# placement left them between the reset synchronizer and the far columns (run signoff-4:
+# u_tile_0's copy 131 um from its pin, 103.5 ps of wire and 315 ps of slew at the pin), so
+# each register, and the inverter or buffers between it and its pin, goes LANE_COLUMN_INSET
+# into the channel beside the pin.
+set channel_middle [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2}]
+set inset [expr {round($::env(LANE_COLUMN_INSET) * $dbu)}]
+set column_moved 0
+foreach tile [$block getInsts] {
+  if {[[$tile getMaster] getName] ne "kkr_tile"} continue
+  if {![regexp {^u_tile_([0-9]+)$} [$tile getName] -> k]} {
+    error "lane global place: tile instance [$tile getName] is not u_tile_K"
+  }
+  foreach {pin_name register} [list core_rst_n tile_rst_n smp_valid tile_smp_valid] {
+    set iterm [$tile findITerm $pin_name]
+    lassign [$iterm getAvgXY] found x y
+    set y [expr {$y < $channel_middle ? $y + $inset : $y - $inset}]
+    set net [$iterm getNet]
+    set reached 0
+    while {$net ne "NULL"} {
+      set driver "NULL"
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} { set driver [$other getInst] }
+      }
+      if {$driver eq "NULL"} {
+        error "lane global place: [$tile getName]/$pin_name has no driver"
+      }
+      $driver setLocation $x $y
+      if {[string match *DF* [[$driver getMaster] getName]]} {
+        set name [string map {\\ ""} [$driver getName]]
+        if {![string match "u_spine.g_column\\\[$k\\\].u_column.$register*" $name]} {
+          error "lane global place: [$tile getName]/$pin_name comes from $name, not from column $k's $register"
+        }
+        set reached 1
+        break
+      }
+      set inputs [lmap other [$driver getITerms] {expr {[$other isInputSignal] ? $other : [continue]}}]
+      if {[llength $inputs] != 1} {
+        error "lane global place: [$driver getName] between [$tile getName]/$pin_name and its register"
+      }
+      set net [[lindex $inputs 0] getNet]
+    }
+    if {!$reached} {
+      error "lane global place: no register drives [$tile getName]/$pin_name"
+    }
+    incr column_moved
+  }
+}
+if {$column_moved != 16} {
+  error "lane global place: $column_moved column registers moved, not 16"
+}
+puts "lane global place: $column_moved column registers beside their tile pins"
+
 # ESTIMATOR STAGES ALONG THE CHANNEL
 # The accumulator's update takes cycle_mean through the shifter, a compressor and a
 # 30-bit adder, about 610 ps of logic at SS. Global placement puts the accumulator by

@@ -34,6 +34,18 @@ step() {
 run() {
   step "$@" &
 }
+# A step that needs a level which failed to build is not run: make would otherwise start
+# that level's build again inside it (signoff-4: lane-views restarted the lane's router
+# after the router had been killed for memory). It fails with its reason.
+skip() {
+  local name=$1 reason=$2
+  echo "$reason" > "$out/$name.log"
+  printf '%-18s %-16s %-16s %6d s\n' "$name" "FAIL (not run)" "-" 0 > "$out/$name.result"
+  cat "$out/$name.result"
+}
+built() {
+  grep -q ' pass ' "$out/$1.result"
+}
 collect() {
   wait
 }
@@ -46,21 +58,36 @@ run gating bash scripts/run_gating_check.sh
 # Each sign-off run and script starts as soon as its level is built, beside the next build
 # step. None of them reads the lane's own views.
 step tile-build make tile-views NUM_CORES="$tile_cores"
-run tile-signoff signoff run signoff/kkr_tile.toml -j 3 --record --out build/signoff/tile
-run scan-shift bash scripts/run_scan_shift.sh
-run virus-rank-tile "${PYTHON_EXE:-python3}" scripts/virus_rank.py --level tile --slots 11-14 \
-  --out build/power-rank-tile
-step lane-build make lane-final LANE_TILE_VIEWS=views NUM_CORES="$cores"
-run lane-signoff signoff run signoff/kkr_lane.toml --record --out build/signoff/lane
-run scan-shift-lane make scan-shift-lane
-run floorplan "${PYTHON_EXE:-python3}" scripts/check_floorplan.py --level both --stage routed
-run flat-timing bash scripts/flat_timing.sh
-run virus-rank-lane "${PYTHON_EXE:-python3}" scripts/virus_rank.py --level lane --out build/power-rank-lane
-step lane-sources make lane-sources-check LANE_TILE_VIEWS=views
-step lane-views make lane-views LANE_TILE_VIEWS=views
-step vt-share make vt-share LANE_TILE_VIEWS=views
-collect
-step ir-placements "${PYTHON_EXE:-python3}" scripts/ir_placements.py --tile build/signoff/tile --lane build/signoff/lane
+tile_steps="tile-signoff scan-shift virus-rank-tile lane-build lane-signoff scan-shift-lane floorplan
+  flat-timing virus-rank-lane lane-sources lane-views vt-share ir-placements"
+if ! built tile-build; then
+  for name in $tile_steps; do skip "$name" "not run: the tile did not build"; done
+  collect
+else
+  run tile-signoff signoff run signoff/kkr_tile.toml -j 3 --record --out build/signoff/tile
+  run scan-shift bash scripts/run_scan_shift.sh
+  run virus-rank-tile "${PYTHON_EXE:-python3}" scripts/virus_rank.py --level tile --slots 11-14 \
+    --out build/power-rank-tile
+  step lane-build make lane-final LANE_TILE_VIEWS=views NUM_CORES="$cores"
+  if ! built lane-build; then
+    for name in lane-signoff scan-shift-lane floorplan flat-timing virus-rank-lane lane-sources \
+      lane-views vt-share ir-placements; do
+      skip "$name" "not run: the lane did not build"
+    done
+    collect
+  else
+    run lane-signoff signoff run signoff/kkr_lane.toml --record --out build/signoff/lane
+    run scan-shift-lane make scan-shift-lane
+    run floorplan "${PYTHON_EXE:-python3}" scripts/check_floorplan.py --level both --stage routed
+    run flat-timing bash scripts/flat_timing.sh
+    run virus-rank-lane "${PYTHON_EXE:-python3}" scripts/virus_rank.py --level lane --out build/power-rank-lane
+    step lane-sources make lane-sources-check LANE_TILE_VIEWS=views
+    step lane-views make lane-views LANE_TILE_VIEWS=views
+    step vt-share make vt-share LANE_TILE_VIEWS=views
+    collect
+    step ir-placements "${PYTHON_EXE:-python3}" scripts/ir_placements.py --tile build/signoff/tile --lane build/signoff/lane
+  fi
+fi
 
 # SUMMARY
 # One table in a fixed order; a step without a result line counts as failed.

@@ -14,6 +14,7 @@
     "rtl/kkr_config_reg.sv",
     "rtl/kkr_column_ctrl.sv",
     "rtl/kkr_spine.sv",
+    "rtl/kkr_adder.sv",
     "rtl/kkr_amp_est.sv",
     "rtl/kkr_regs.sv",
     "rtl/kkr_lane.sv"

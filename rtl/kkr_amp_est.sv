@@ -165,11 +165,23 @@ module kkr_amp_est
   assign update.sum = csa_sum(accum, target, kept);
   assign update.carry = csa_carry(accum, target, kept) | word_t'(exact);
 
+  // The update's adder is a unit of its own, so that synthesis maps it apart from the
+  // shifter and the compressor: merged with them, ABC's mapping took the loop from accum
+  // back to accum to 895 ps, against 841 ps apart (the lane netlist of signoff-4, timed
+  // without wires at SS).
+  word_t accum_next;
+
+  kkr_adder #(.WIDTH(WORD_WIDTH)) u_accum_adder (
+    .a   (update.sum),
+    .b   (update.carry),
+    .sum (accum_next)
+  );
+
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       accum <= '0;
     end else if (valid_3 && !freeze) begin
-      accum <= add_pair(update);
+      accum <= accum_next;
     end
   end
 

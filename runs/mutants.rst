@@ -34,6 +34,9 @@ above), 96 and 101 (the phasor's reset term inverted in a stage gate's enable, i
 and 7, as 97 and 102 were) and 106 (the same text as above). Survivor 27 was not run
 through the table in Python as survivor 25 was, so whether its carry can reach the
 rounded magnitude is not settled.
+With the running mean's adder as a unit of its own (``kkr_adder``), the check ran again
+on five cores in 798 s: 29 of 30 and 15 of 20 (two proved equivalent), with the same
+survivors renumbered 28, 90, 92, 96, 100 and 105.
 
 Mutants 90, 97, 102 and 106 change only when flops without reset load. Every such
 flop is loaded again by its own valid before its value is used, so the only differences

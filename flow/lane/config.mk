@@ -10,7 +10,7 @@ export SDC_FILE = flow/sdc/kkr_lane.flow.sdc
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_SCRIPT = flow/scripts/synth.tcl
 export SYNTH_BLACKBOXES = kkr_tile
-export SYNTH_KEEP_MODULES = kkr_spine kkr_amp_est kkr_regs kkr_config_reg kkr_column_ctrl
+export SYNTH_KEEP_MODULES = kkr_spine kkr_amp_est kkr_regs kkr_config_reg kkr_column_ctrl kkr_adder
 export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =
 export ASAP7_USE_VT = LVT RVT SLVT
@@ -99,10 +99,11 @@ export SKIP_REPORT_METRICS = 1
 
 # ROUTING
 export SKIP_INCREMENTAL_REPAIR = 0
-# The router's first stubborn-tiles pass (the ninth) took its memory from 19 GB past the
-# machine's 47 GB on eight threads, and the kernel stopped it twice (lane-2; signoff-4,
-# with 41 markers left after the eighth pass), so the router stops after eight passes
-# and the markers it leaves stay open for the ECO stage.
+# The router's stubborn-tiles passes took its memory from 19 GB past the machine's 47 GB
+# on eight threads, and the kernel stopped it twice in the first of them (lane-2;
+# signoff-4, with 41 markers left after eight passes). With 8 here the router ends after
+# that first stubborn pass, its ninth (lane-17: 6 markers left, 29.4 GB at its peak, with
+# nothing else running), and the markers it leaves stay open for the ECO stage.
 export DETAILED_ROUTE_END_ITERATION = 8
 
 # FINISH

@@ -34,16 +34,16 @@ and estimator in the north-east slot.
 | latency | at most 28 cycles | 22 | bench, same runs |
 | testbench | all runs pass | 12 of 12 | `signoff run --only bench` |
 | coverage | 90% of lines and branches | pass | lane-1 sign-off run |
-| mutants, lane | 26 of 30, 14 of 20 | pass (see `runs/mutants.rst`) | lane-1 sign-off run |
-| mutants, tile | 70% of the control draw | 50% (10 of 20), pending (`tool:`); 96.7% overall | tile-3 sign-off, again in signoff-3 |
+| mutants, lane | 26 of 30, 14 of 20 | pass, 29 of 30 and 15 of 20 (see `runs/mutants.rst`) | `signoff run --only mutants` on the RTL of this commit |
+| mutants, tile | 70% of the control draw | 50% (10 of 20), pending (`tool:`); 96.7% overall | tile-5 sign-off in signoff-4, as tile-3 |
 | four-state power-up | no control output unknown | pass | `scripts/run_fourstate.sh` |
 | clock gating rule | gates quiet when idle, open in reset | pass, 112 gates | `scripts/run_gating_check.sh` |
 | scan shift | every chain shifts in order | tile 8 of 8 chains (tile-2); lane 10 of 10 chains through all eight tiles (lane-1) | `scripts/run_scan_shift.sh` |
 | field accuracy | EVM at most -20 dB | -28.5 dB (N = 23) | model tests, `runs/model_accuracy.rst` |
 | tile size | about 26,000 cells | 58,807 at N = 23 | trial-3 synthesis, `runs/runs.rst` |
 | top own cells | about 12,000 | 8,394 in a unit synthesis | `runs/runs.rst` |
-| tile setup and hold | met at every corner, both modes | setup +7.5 ps at SS (func), hold +9.9 ps at FF; 30 of 30 slack items pass | tile-3 sign-off |
-| tile utilization | 58% | 59.2% at 123.12 um | tile-3 sign-off |
+| tile setup and hold | met at every corner, both modes | setup +14.2 ps at SS (func), hold +8.4 ps at FF; 30 of 30 slack items pass | tile-5 sign-off in signoff-4 |
+| tile utilization | 58% | 59.2% at 123.12 um | tile-5 sign-off in signoff-4 |
 | lane setup and hold | met at every corner, both modes | setup -42.7 ps at SS (func, the tiles' reset input), hold -23.4 ps at SS, -20.7 ps at TT and FF, open | signoff-3 lane sign-off |
 | skew across both levels | at most 100 ps | 154.9 ps at SS, 127.7 ps at TT, 117.4 ps at FF, open (`signoff/pending`) | `scripts/flat_timing.sh` in signoff-3 |
 | port-register skew, lane | within 44 ps of the mean | 77.0 ps at SS, 1 of 1,346 registers over, open | signoff-3 lane sign-off |
@@ -65,6 +65,7 @@ Changes since the freeze:
 | change | reason | files |
 |---|---|---|
 | the tile reset and the tiles' sample valid are registered once for each tile, at its column (`kkr_column_ctrl`), in place of one register each for all eight tiles | signoff-3's lane sign-off: setup -42.7 ps from the one reset register into `u_tile_4/core_rst_n`, against the tile's port budget, which counts from a spine register at the tile's own column, as for the configuration | `rtl/kkr_column_ctrl.sv`, `rtl/kkr_spine.sv`, `rtl/kkr_lane.sv` |
+| the running mean's adder is a unit of its own (`kkr_adder`), kept apart in synthesis; the logic is unchanged | signoff-4: the accumulator's update missed setup by 141.0 ps at global route, and on its synthesized netlist, timed without wires, the loop from `accum` to `accum` took 895 ps against the 888.8 ps period; kept apart, 841 ps | `rtl/kkr_adder.sv`, `rtl/kkr_amp_est.sv`, `flow/lane/config.mk` |
 
 ## Tools
 

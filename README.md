@@ -7,22 +7,20 @@ lane (`kkr_lane`) is eight identical hardened six-sample tiles (`kkr_tile`) arou
 level. The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, and the review of the plan is in `doc/design_review.rst`.
 
-The design is not signed off. The tile (tile-3, rebuilt from a clean checkout by
-`make signoff`, and signed off again in signoff-3) passes every check of its sign-off run
-but mutants, whose item stays open under a `tool:` row in `signoff/pending`
-(`runs/signoff_tile-3.txt`). The lane's last whole sign-off run is signoff-3's, on the
-flow of 82d7af8, which ends SIGNOFF FAIL with 22 checks passed (`runs/signoff_lane-s3.txt`): setup misses
-by 42.7 ps on the tiles' reset input, hold by up to 23.4 ps on input paths, 3 pins break
-the slew limit, and one port register and 12 clock pins miss the clock limits. Core skew
-across both levels is 154.9 ps at SS against 100 ps. The tree stages of cadd4cd balance
-both levels for that skew; in trials at the tree the tile's registers spread over 24.2 ps
-instead of 39.9 ps and the lane's top registers over 47.4 ps but one register, and they
-have not yet been routed (`runs/runs.rst`). Every open item stands in `signoff/pending`
-with its figure.
+The design is not signed off. The tile (tile-5, rebuilt from a clean clone by
+`make signoff` in signoff-4) passes every check of its sign-off run but mutants, whose
+item stays open under a `tool:` row in `signoff/pending` (`runs/signoff_tile-5.txt`). The
+lane's last whole sign-off run is lane-17's (the flow of 0bfae16 on tile-5, run by hand
+after signoff-4's router was killed for memory; `runs/signoff_lane-17.txt`): setup misses
+by 68.5 ps in the estimator's running mean, hold by up to 9.5 ps, 2 pins break the slew
+limit, and the router's last 6 markers on M3 against the power grid leave 2 shorts. The
+clock checks pass, and core skew across both levels is 91.8 ps at SS against 100 ps
+(`scripts/flat_timing.sh`). Every open item stands in `signoff/pending` with its figure,
+and `runs/runs.rst` holds the runs.
 
 ![routed lane](runs/lane_routed.png)
 
-The picture shows the routed lane of signoff-3: the eight tiles in two rows, the spine
+The picture shows the routed lane of lane-17: the eight tiles in two rows, the spine
 channel between them, the PLL keep-out at the south-west corner, and the register port
 and estimator in the north-east slot.
 
@@ -44,13 +42,13 @@ and estimator in the north-east slot.
 | top own cells | about 12,000 | 8,394 in a unit synthesis | `runs/runs.rst` |
 | tile setup and hold | met at every corner, both modes | setup +14.2 ps at SS (func), hold +8.4 ps at FF; 30 of 30 slack items pass | tile-5 sign-off in signoff-4 |
 | tile utilization | 58% | 59.2% at 123.12 um | tile-5 sign-off in signoff-4 |
-| lane setup and hold | met at every corner, both modes | setup -42.7 ps at SS (func, the tiles' reset input), hold -23.4 ps at SS, -20.7 ps at TT and FF, open | signoff-3 lane sign-off |
-| skew across both levels | at most 100 ps | 154.9 ps at SS, 127.7 ps at TT, 117.4 ps at FF, open (`signoff/pending`) | `scripts/flat_timing.sh` in signoff-3 |
-| port-register skew, lane | within 44 ps of the mean | 77.0 ps at SS, 1 of 1,346 registers over, open | signoff-3 lane sign-off |
-| SLVT share | at most 25% per level | tile 4.42%, lane 3.82% | `make vt-share` in signoff-3 |
+| lane setup and hold | met at every corner, both modes | setup -68.5 ps at SS (func, the estimator's running mean), hold -5.4 ps at SS, -1.7 ps at TT, -9.5 ps at FF (func), open | lane-17 sign-off |
+| skew across both levels | at most 100 ps | 91.8 ps at SS, 77.2 ps at TT, 73.8 ps at FF, pass | `scripts/flat_timing.sh` on lane-17 |
+| port-register skew, lane | within 44 ps of the mean | pass, with every clock check | lane-17 sign-off |
+| SLVT share | at most 25% per level | tile 4.23%, lane 5.95% | `make vt-share` on tile-5 and lane-17 |
 | static IR, tile plus top | at most 3% per rail at 1.25 x virus | worst 2.41% (VDD, u_tile_3 and u_tile_5), 2.38% (VSS, u_tile_3) | `scripts/ir_placements.py`, tile-3 and signoff-3 |
-| virus power | more than every other bench run | tile 39.3 mW (+4.8% over the workload), lane cells 42.9 mW (+9.3%) | `scripts/virus_rank.py` in signoff-3 |
-| lane power, virus | | 357.6 mW, of which 314.7 mW in the tiles | `scripts/virus_rank.py` in signoff-3 |
+| virus power | more than every other bench run | tile 39.47 mW (+4.8% over the workload), lane cells 43.41 mW (+10.0%) | `scripts/virus_rank.py`, tile-5 in signoff-4 and lane-17 |
+| lane power, virus | | 359.2 mW, of which 315.8 mW in the tiles | `scripts/virus_rank.py` on lane-17 |
 | die | 2:1 with a keep-out of about 8% | 669.6 x 334.8 um, 133.9 um keep-out (8.0%) | lane floorplan |
 
 ## RTL freeze

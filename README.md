@@ -90,12 +90,15 @@ builds the tile to GDS and writes its views (each corner in a session of its own
 the lane to GDS against them and writes its views, then runs `signoff run` on both levels
 and the project's own scripts side by side, and ends with one table of results
 (`scripts/signoff_all.sh`, logs and `summary.txt` in `build/signoff-all/`). Each level's
-sign-off run and scripts start as soon as that level is built. No run from a
-clean checkout has ended yet: signoff-1 (40be243) and signoff-2 (b5c29e3) built the tile
-in 7,184 s and 5,831 s and were stopped in the lane's detailed routing, and signoff-3
-(8c732f0) started from tile-3's build, so the time of a whole run from a clean checkout is
-not yet measured. In signoff-3 the lane took 14,341 s to build (detailed routing 2 h 38 min
-at eight threads, 44 GB) and its sign-off run 5,228 s (`runs/runs.rst`). The stages can also be run one by one:
+sign-off run and scripts start as soon as that level is built, and the steps of a level
+that failed to build are not run. No run from a clean checkout has ended yet. Signoff-4
+(70e532a, lane from 9cb4ada) built the tile in 2,834 s on 13 threads and signed it off in
+1,643 s, but the kernel killed the lane's router for memory in its ninth pass, after
+5,380 s of the lane's build. The lane's router now stops after that pass. On the same
+machine, lane-17's route and finish took 5,490 s, its placement and tree took about 16
+minutes in signoff-4, and its sign-off run took 2,884 s beside flat timing (2,244 s) and
+the lane's scan shift (over 75 minutes of Icarus), so a whole run should take about four
+hours; that is an estimate from the parts, not a measurement (`runs/runs.rst`). The stages can also be run one by one:
 
     make tile-final tile-views
     make lane-final lane-views LANE_TILE_VIEWS=views

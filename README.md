@@ -46,7 +46,7 @@ and estimator in the north-east slot.
 | skew across both levels | at most 100 ps | 91.8 ps at SS, 77.2 ps at TT, 73.8 ps at FF, pass | `scripts/flat_timing.sh` on lane-17 |
 | port-register skew, lane | within 44 ps of the mean | pass, with every clock check | lane-17 sign-off |
 | SLVT share | at most 25% per level | tile 4.23%, lane 5.95% | `make vt-share` on tile-5 and lane-17 |
-| static IR, tile plus top | at most 3% per rail at 1.25 x virus | worst 2.41% (VDD, u_tile_3 and u_tile_5), 2.38% (VSS, u_tile_3) | `scripts/ir_placements.py`, tile-3 and signoff-3 |
+| static IR, tile plus top | at most 3% per rail at 1.25 x virus | worst 2.42% (VDD, u_tile_3), 2.40% (VSS, u_tile_3) | `scripts/ir_placements.py` on tile-5 and lane-17 |
 | virus power | more than every other bench run | tile 39.47 mW (+4.8% over the workload), lane cells 43.41 mW (+10.0%) | `scripts/virus_rank.py`, tile-5 in signoff-4 and lane-17 |
 | lane power, virus | | 359.2 mW, of which 315.8 mW in the tiles | `scripts/virus_rank.py` on lane-17 |
 | die | 2:1 with a keep-out of about 8% | 669.6 x 334.8 um, 133.9 um keep-out (8.0%) | lane floorplan |

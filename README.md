@@ -31,12 +31,12 @@ and estimator in the north-east slot.
 | throughput | 48 samples per cycle | 48 | bench, `test=workload` and `test=virus` |
 | latency | at most 28 cycles | 22 | bench, same runs |
 | testbench | all runs pass | 12 of 12 | `signoff run --only bench` |
-| coverage | 90% of lines and branches | pass | lane-1 sign-off run |
+| coverage | 90% of lines and branches | pass, 100% of lines and branches | lane-17 and tile-5 sign-off runs |
 | mutants, lane | 26 of 30, 14 of 20 | pass, 29 of 30 and 15 of 20 (see `runs/mutants.rst`) | `signoff run --only mutants` on the RTL of this commit |
 | mutants, tile | 70% of the control draw | 50% (10 of 20), pending (`tool:`); 96.7% overall | tile-5 sign-off in signoff-4, as tile-3 |
 | four-state power-up | no control output unknown | pass | `scripts/run_fourstate.sh` |
 | clock gating rule | gates quiet when idle, open in reset | pass, 112 gates | `scripts/run_gating_check.sh` |
-| scan shift | every chain shifts in order | tile 8 of 8 chains (tile-2); lane 10 of 10 chains through all eight tiles (lane-1) | `scripts/run_scan_shift.sh` |
+| scan shift | every chain shifts in order | tile 8 of 8 chains (tile-5 in signoff-4); lane 10 of 10 chains through all eight tiles (lane-1; lane-17's run had not ended when this was written) | `scripts/run_scan_shift.sh` |
 | field accuracy | EVM at most -20 dB | -28.5 dB (N = 23) | model tests, `runs/model_accuracy.rst` |
 | tile size | about 26,000 cells | 58,807 at N = 23 | trial-3 synthesis, `runs/runs.rst` |
 | top own cells | about 12,000 | 8,394 in a unit synthesis | `runs/runs.rst` |

@@ -36,7 +36,7 @@ and estimator in the north-east slot.
 | mutants, tile | 70% of the control draw | 50% (10 of 20), pending (`tool:`); 96.7% overall | tile-5 sign-off in signoff-4, as tile-3 |
 | four-state power-up | no control output unknown | pass | `scripts/run_fourstate.sh` |
 | clock gating rule | gates quiet when idle, open in reset | pass, 112 gates | `scripts/run_gating_check.sh` |
-| scan shift | every chain shifts in order | tile 8 of 8 chains (tile-5 in signoff-4); lane 10 of 10 chains through all eight tiles (lane-1; lane-17's run had not ended when this was written) | `scripts/run_scan_shift.sh` |
+| scan shift | every chain shifts in order | tile 8 of 8 chains (tile-5 in signoff-4); lane 10 of 10 chains through all eight tiles (lane-17, 5,902 s of Icarus) | `scripts/run_scan_shift.sh` |
 | field accuracy | EVM at most -20 dB | -28.5 dB (N = 23) | model tests, `runs/model_accuracy.rst` |
 | tile size | about 26,000 cells | 58,807 at N = 23 | trial-3 synthesis, `runs/runs.rst` |
 | top own cells | about 12,000 | 8,394 in a unit synthesis | `runs/runs.rst` |
@@ -97,7 +97,7 @@ that failed to build are not run. No run from a clean checkout has ended yet. Si
 5,380 s of the lane's build. The lane's router now stops after that pass. On the same
 machine, lane-17's route and finish took 5,490 s, its placement and tree took about 16
 minutes in signoff-4, and its sign-off run took 2,884 s beside flat timing (2,244 s) and
-the lane's scan shift (over 75 minutes of Icarus), so a whole run should take about four
+the lane's scan shift (5,902 s of Icarus), so a whole run should take about four
 hours; that is an estimate from the parts, not a measurement (`runs/runs.rst`). The stages can also be run one by one:
 
     make tile-final tile-views

@@ -66,6 +66,42 @@ set ::clock_tree_built 1
 read_sdc flow/sdc/kkr_lane.$mode.sdc
 set_propagated_clock [all_clocks]
 
+# SCAN DATA PINS OUTSIDE SHIFT MODE
+# The ASAP7 scan flop (SDFH) has one setup arc on SI without a condition, besides the two
+# for SE high, so OpenSTA times SI even with scan_en held low, where the flop's mux passes
+# D and an SI arrival reaches no state. Outside shift mode the setup check at each SI pin
+# is cut, and only after constant propagation in this session shows 0 at the same flop's
+# SE pin; that is the proof that the path is false. Any other value at an SE pin stops
+# the script. Hold at SI stays timed, and shift mode keeps every SI check.
+set si_cut {}
+if {$mode ne "shift"} {
+  set not_low {}
+  foreach cell [all_registers -cells] {
+    set si {}
+    set se {}
+    foreach pin [get_pins -of_objects $cell] {
+      switch -- [get_property $pin lib_pin_name] {
+        SI { set si $pin }
+        SE { set se $pin }
+      }
+    }
+    if {$si eq ""} continue
+    set value [expr {$se eq "" ? "none" : [sta::pin_sim_logic_value $se]}]
+    if {$value ne "0"} {
+      lappend not_low "[get_full_name $cell] (SE $value)"
+    } else {
+      lappend si_cut $si
+    }
+  }
+  if {[llength $not_low]} {
+    error "SI setup not cut: [llength $not_low] scan flops have no constant 0 at SE in mode\
+      $mode, such as [lrange $not_low 0 2]"
+  }
+  if {[llength $si_cut]} {
+    set_false_path -setup -to $si_cut
+  }
+}
+
 # SLACK
 proc ps {seconds} {
   return [format %.1f [sta::time_sta_ui $seconds]]
@@ -119,7 +155,8 @@ if {$mode eq "shift"} {
 }
 
 set figures [dict create setup_wns_ps $setup_wns setup_tns_ps $setup_tns setup_violators $setup_violators \
-  hold_wns_ps $hold_wns hold_tns_ps $hold_tns hold_violators $hold_violators]
+  hold_wns_ps $hold_wns hold_tns_ps $hold_tns hold_violators $hold_violators \
+  si_setup_cut [llength $si_cut]]
 set clock_lines {}
 set region_lines {}
 set unclocked_total 0
@@ -184,7 +221,12 @@ set channel [open $out.rpt w]
 puts $channel "Flat timing of kkr_lane, mode $mode, corner $corner\n"
 puts $channel "Lane: $lane_results"
 puts $channel "Tile: $tile_results, read into [llength $tiles] instances ([join $tiles {, }])"
-puts $channel "Cells: $cells, every driver with loads annotated\n"
+puts $channel "Cells: $cells, every driver with loads annotated"
+if {$mode eq "shift"} {
+  puts $channel "Scan data pins: every SI setup check timed (shift mode)\n"
+} else {
+  puts $channel "Scan data pins: setup cut at [llength $si_cut] SI pins, each with SE held at constant 0\n"
+}
 puts $channel [format "%-6s %10s %12s %20s" check "WNS (ps)" "TNS (ps)" "violating endpoints"]
 puts $channel [format "%-6s %10s %12s %20s" setup $setup_wns $setup_tns $setup_violators]
 puts $channel [format "%-6s %10s %12s %20s" hold $hold_wns $hold_tns $hold_violators]

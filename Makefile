@@ -5,7 +5,7 @@ PYTHON ?= python3
 BUILD ?= build
 THREADS ?= 4
 
-.PHONY: all test ci model tables crosscheck lock bench mutants fourstate gating scan-shift scan-shift-lane early floorplan-check signoff clean
+.PHONY: all test ci model tables crosscheck lock bench mutants fourstate gating scan-shift scan-shift-lane early floorplan-check eco-guard-check signoff clean
 
 all: test
 
@@ -57,13 +57,18 @@ early: tile-place lane-place
 	signoff run signoff/kkr_tile.toml --early $(TILE_PLACED) --out build/signoff/tile-early
 	signoff run signoff/kkr_lane.toml --early $(LANE_PLACED) --out build/signoff/lane-early
 
+# The lane ECO stage's guard against edits other than threshold swaps, fed good and bad
+# edits on the placed tile (tests/eco_guard.tcl).
+eco-guard-check: tile-place
+	ECO_GUARD_ODB=$(TILE_PLACED) openroad -exit -no_init tests/eco_guard.tcl
+
 floorplan-check: tile-place lane-place
 	$(PYTHON) scripts/check_floorplan.py --level both
 
 # CONTINUOUS INTEGRATION
 test: ci
 
-ci: model lock mutants fourstate gating tile-place lane-place early floorplan-check
+ci: model lock mutants fourstate gating tile-place lane-place early floorplan-check eco-guard-check
 	signoff lock
 
 # FULL SIGN-OFF

@@ -82,7 +82,7 @@ LANE_CTS_HASH := $(call stage_hash,$(LANE_PLACE_HASH) $(call config_section,flow
   flow/scripts/cts_wire.tcl flow/scripts/lane_cts.tcl flow/scripts/clock_branches.tcl flow/scripts/cts_repair.tcl)
 LANE_ROUTE_HASH := $(call stage_hash,$(LANE_CTS_HASH) $(call config_section,flow/lane/config.mk,ROUTING))
 LANE_ECO_HASH := $(call stage_hash,$(LANE_ROUTE_HASH) $(call config_section,flow/lane/config.mk,ECO), \
-  flow/scripts/lane_eco_spef.tcl flow/scripts/lane_eco.tcl)
+  flow/scripts/lane_eco_spef.tcl flow/scripts/lane_eco.tcl flow/scripts/eco_guard.tcl)
 LANE_FINAL_HASH := $(call stage_hash,$(LANE_ECO_HASH) $(call config_section,flow/lane/config.mk,FINISH), \
   flow/scripts/lane_layer_rc.tcl)
 

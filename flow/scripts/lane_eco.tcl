@@ -24,11 +24,8 @@ proc note {text} {
 
 # STARTING POINT
 # Each cell's master and place, to prove at the end that only thresholds changed.
-set cells [dict create]
-foreach inst [$block getInsts] {
-  dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] \
-    [$inst getOrient]]
-}
+source flow/scripts/eco_guard.tcl
+set cells [eco_cells $block]
 
 # SUPPLY STACKS IN ROUTER MARKERS
 # The router's last pass leaves M3 wires against the M3 landing of a grid stack from the
@@ -274,28 +271,7 @@ swap_rounds setup max SL $::env(ECO_SETUP_ROUNDS) $::env(ECO_HOLD_GUARD)
 swap_rounds hold min R $::env(ECO_HOLD_ROUNDS) $::env(ECO_SETUP_GUARD)
 
 # NOTHING BUT THRESHOLDS
-set swapped 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $cells $name]} {
-    error "lane eco: $name is new"
-  }
-  lassign [dict get $cells $name] master location orient
-  if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
-    error "lane eco: $name moved"
-  }
-  if {[[$inst getMaster] getName] ne $master} {
-    regsub {_(L|R|SL)$} $master {} before
-    regsub {_(L|R|SL)$} [[$inst getMaster] getName] {} after
-    if {$before ne $after} {
-      error "lane eco: $name changed from $master to [[$inst getMaster] getName]"
-    }
-    incr swapped
-  }
-}
-if {[llength [$block getInsts]] != [dict size $cells]} {
-  error "lane eco: [expr {[dict size $cells] - [llength [$block getInsts]]}] cells removed"
-}
+set swapped [eco_guard $block $cells]
 note "$swapped cells changed threshold voltage"
 
 # RESULT

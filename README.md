@@ -44,7 +44,7 @@ and estimator in the north-east slot.
 | tile setup and hold | met at every corner, both modes | setup +14.2 ps at SS (func), hold +8.4 ps at FF; 30 of 30 slack items pass | tile-6 sign-off in signoff-5 (as tile-5) |
 | tile utilization | 58% | 59.2% at 123.12 um | tile-6 sign-off in signoff-5 |
 | lane setup and hold | met at every corner, both modes | pass: setup +0.5 ps at SS (func), hold +0.6 ps at FF, +0.7 ps at SS, +1.2 ps at TT; lane-19 before the ECO: setup -14.1 ps, hold -7.3 ps | lane-19-eco sign-off |
-| skew across both levels | at most 100 ps | 87.4 ps at SS, 75.1 ps at TT, 69.2 ps at FF, pass; the script's setup at SS func misses by 61.3 ps on 2 scan-input paths (pending) | `scripts/flat_timing.sh` on lane-19-eco |
+| skew across both levels | at most 100 ps | 87.4 ps at SS, 75.1 ps at TT, 69.2 ps at FF, pass; setup and hold pass in both modes at every corner (+0.5 ps setup at SS func, +0.6 ps hold at FF func), with SI setup cut outside shift mode where SE is proven 0 | `scripts/flat_timing.sh` of 52d5460 on lane-19-eco |
 | port-register skew, lane | within 44 ps of the mean | pass, with every clock check | lane-19-eco sign-off |
 | SLVT share | at most 25% per level | tile 4.23%, lane 3.60% (3.22% before the ECO) | `make vt-share` in signoff-5, and on lane-19-eco |
 | static IR, tile plus top | at most 3% per rail at 1.25 x virus | worst 2.42% (VDD, u_tile_3), 2.40% (VSS, u_tile_3) | `scripts/ir_placements.py` in signoff-5 (lane-19 before the ECO) |

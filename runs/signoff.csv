@@ -6,11 +6,11 @@ kkr_lane,core_area_um2,222017
 kkr_lane,die_area_um2,224182
 kkr_lane,excepted_endpoints,444
 kkr_lane,exceptions,7
-kkr_lane,hold_slack_ns,-0.007277
+kkr_lane,hold_slack_ns,0.000638
 kkr_lane,max_delays_ns,0.8888
 kkr_lane,period_ns,0.8888
-kkr_lane,power_mw,359.214
-kkr_lane,setup_slack_ns,-0.014132
+kkr_lane,power_mw,359.229
+kkr_lane,setup_slack_ns,0.000488
 kkr_lane,synth_cells,14011
 kkr_lane,timed_endpoints,23362
 kkr_lane,wire_length_um,941665

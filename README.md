@@ -7,21 +7,19 @@ lane (`kkr_lane`) is eight identical hardened six-sample tiles (`kkr_tile`) arou
 level. The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, and the review of the plan is in `doc/design_review.rst`.
 
-The design is not signed off. `make signoff` ran whole from a clean clone of fc8ce6d in
-16,640 s (signoff-5, `runs/runs.rst`). Its tile (tile-6, equal to tile-5 figure for
-figure) passes every check of its sign-off run but mutants, whose item stays open under a
-`tool:` row in `signoff/pending`. Its lane (lane-19) missed setup by 14.1 ps, hold by up
-to 7.3 ps and the slew limit on 3 pins, and the router left 5 markers against the power
-grid, one of them a short. The ECO stage of 9b9d86a, run on that routed lane
-(lane-19-eco, `runs/signoff_lane-19-eco.txt`), closed all of these: in its sign-off run
-setup, hold, slew, routing and lvs pass at every corner in both modes and drc passes, and what stays open is the levels check (open because the tile is open on its mutants; in this
-run it failed, finding no tile run for the GDS at the worktree's path), and the flat timing
-script's setup on two scan-input paths (below). Every open item stands in
+The design is not signed off: both levels end SIGNOFF OPEN, each on one check. `make
+signoff` ran whole from a clean clone of 73a68cb in 14,059 s (signoff-6, `runs/runs.rst`),
+with the lane's ECO stage inside the build. Its tile (tile-7) passes every check of its
+sign-off run but mutants, whose item stays open under a `tool:` row in
+`signoff/pending`. Its lane (lane-20) passes every check of its sign-off run, setup and
+hold at every corner in both modes, drc, routing and lvs included, but levels, which is
+open because the tile's run is open. Flat timing across both levels passes at every
+corner in both modes with the script of this commit. Every open item stands in
 `signoff/pending` with its figure, and `runs/runs.rst` holds the runs.
 
 ![routed lane](runs/lane_routed.png)
 
-The picture shows the routed lane of lane-19 after the ECO stage: the eight tiles in two
+The picture shows the routed lane of lane-20 (signoff-6): the eight tiles in two
 rows, the spine channel between them, the PLL keep-out at the south-west corner, and the register port
 and estimator in the north-east slot.
 
@@ -32,24 +30,25 @@ and estimator in the north-east slot.
 | throughput | 48 samples per cycle | 48 | bench, `test=workload` and `test=virus` |
 | latency | at most 28 cycles | 22 | bench, same runs |
 | testbench | all runs pass | 12 of 12 | `signoff run --only bench` |
-| coverage | 90% of lines and branches | pass, 100% of lines and branches | lane-19-eco and tile-6 sign-off runs |
+| coverage | 90% of lines and branches | pass, 100% of lines and branches | lane-20 and tile-7 sign-off runs |
 | mutants, lane | 26 of 30, 14 of 20 | pass, 29 of 30 and 15 of 20 (see `runs/mutants.rst`) | `signoff run --only mutants` on the RTL of this commit |
-| mutants, tile | 70% of the control draw | 50% (10 of 20), pending (`tool:`); 96.7% overall | tile-6 sign-off in signoff-5, as tile-3 to tile-5 |
+| mutants, tile | 70% of the control draw | 50% (10 of 20), pending (`tool:`); 96.7% overall | tile-7 sign-off in signoff-6, as tile-3 to tile-6 |
 | four-state power-up | no control output unknown | pass | `scripts/run_fourstate.sh` |
 | clock gating rule | gates quiet when idle, open in reset | pass, 112 gates | `scripts/run_gating_check.sh` |
-| scan shift | every chain shifts in order | tile 8 of 8 chains; lane 10 of 10 chains through all eight tiles (5,819 s of Icarus) | `scripts/run_scan_shift.sh` in signoff-5, on lane-19 before the ECO |
+| scan shift | every chain shifts in order | tile 8 of 8 chains; lane 10 of 10 chains through all eight tiles (4,777 s of Icarus) | `scripts/run_scan_shift.sh` in signoff-6, on lane-20 after the ECO stage |
 | field accuracy | EVM at most -20 dB | -28.5 dB (N = 23) | model tests, `runs/model_accuracy.rst` |
-| tile size | about 26,000 cells | 58,807 at N = 23 | trial-3 synthesis, `runs/runs.rst` |
+| tile size | about 26,000 cells | 58,787 at synthesis and 68,735 placed, at N = 23, the allowed length nearest the planned 26,000 cells; off its planned size with its sizing parameter set (`runs/runs.rst`, trial netlist) | tile-7 in signoff-6 |
+| placed cells, whole lane | about 220,000 | 576,565 (8 x 68,735 in the tiles, 26,685 at the top), 2.6 times the plan, for the tile's size above | flat timing on signoff-6's databases |
 | top own cells | about 12,000 | 8,394 in a unit synthesis | `runs/runs.rst` |
-| tile setup and hold | met at every corner, both modes | setup +14.2 ps at SS (func), hold +8.4 ps at FF; 30 of 30 slack items pass | tile-6 sign-off in signoff-5 (as tile-5) |
-| tile utilization | 58% | 59.2% at 123.12 um | tile-6 sign-off in signoff-5 |
-| lane setup and hold | met at every corner, both modes | pass: setup +0.5 ps at SS (func), hold +0.6 ps at FF, +0.7 ps at SS, +1.2 ps at TT; lane-19 before the ECO: setup -14.1 ps, hold -7.3 ps | lane-19-eco sign-off |
-| skew across both levels | at most 100 ps | 87.4 ps at SS, 75.1 ps at TT, 69.2 ps at FF, pass; setup and hold pass in both modes at every corner (+0.5 ps setup at SS func, +0.6 ps hold at FF func), with SI setup cut outside shift mode where SE is proven 0 | `scripts/flat_timing.sh` of 52d5460 on lane-19-eco |
-| port-register skew, lane | within 44 ps of the mean | pass, with every clock check | lane-19-eco sign-off |
-| SLVT share | at most 25% per level | tile 4.23%, lane 3.60% (3.22% before the ECO) | `make vt-share` in signoff-5, and on lane-19-eco |
-| static IR, tile plus top | at most 3% per rail at 1.25 x virus | worst 2.42% (VDD, u_tile_3), 2.40% (VSS, u_tile_3) | `scripts/ir_placements.py` in signoff-5 (lane-19 before the ECO) |
-| virus power | more than every other bench run | tile 39.47 mW (+4.8% over the workload), lane cells 43.43 mW (+10.4%) | `scripts/virus_rank.py` in signoff-5 |
-| lane power, virus | | 359.2 mW, of which 315.8 mW in the tiles | `scripts/virus_rank.py` in signoff-5 |
+| tile setup and hold | met at every corner, both modes | setup +14.2 ps at SS (func), hold +8.4 ps at FF; 30 of 30 slack items pass | tile-7 sign-off in signoff-6 |
+| tile utilization | 58% | 59.2% at 123.12 um | tile-7 sign-off in signoff-6 |
+| lane setup and hold | met at every corner, both modes | pass: setup +0.5 ps at SS (func), hold +0.6 ps at FF, +0.7 ps at SS, +1.2 ps at TT; 30 of 30 slack items pass | lane-20 sign-off in signoff-6 |
+| skew across both levels | at most 100 ps | 87.4 ps at SS, 75.1 ps at TT, 69.2 ps at FF, pass; setup and hold pass in both modes at every corner (+0.5 ps setup at SS func, +0.6 ps hold at FF func), with SI setup cut outside shift mode where SE is proven 0 | `scripts/flat_timing.sh` of 52d5460 on signoff-6's databases |
+| port-register skew, lane | within 44 ps of the mean | pass, at most 27.0 ps (FF); clock slew 55.4 ps at TT against 60 | lane-20 sign-off in signoff-6 |
+| SLVT share | at most 25% per level | tile 4.23%, lane 3.60% | `make vt-share` in signoff-6 |
+| static IR, tile plus top | at most 3% per rail at 1.25 x virus | worst 2.42% (VDD, u_tile_3), 2.40% (VSS, u_tile_3); tile alone 0.46% and 0.38%, lane's own grid 1.48% and 1.54% at virus power | `scripts/ir_placements.py` in signoff-6 |
+| virus power | more than every other bench run | tile 39.47 mW (+4.8% over the workload), lane cells 43.45 mW (+10.4%) | `scripts/virus_rank.py` in signoff-6 |
+| lane power, virus | | 359.2 mW, of which 315.8 mW in the tiles | lane-20 sign-off and `scripts/virus_rank.py` in signoff-6 |
 | die | 2:1 with a keep-out of about 8% | 669.6 x 334.8 um, 133.9 um keep-out (8.0%) | lane floorplan |
 
 ## RTL freeze
@@ -80,8 +79,8 @@ project's sign-off. Only its SIGNOFF PASS counts as signed off.
 runs the model's tests, `signoff lock`, the lane's bench, coverage and mutants
 (`signoff run signoff/kkr_lane.toml --only lock,design,bench,coverage,mutants`), the
 four-state Icarus run, the clock-gating check, both levels' flows through placement,
-`signoff run --early` on both placed levels, and the floorplan and scan check of both
-levels. `.ci/run` calls it with eight threads.
+`signoff run --early` on both placed levels, the floorplan and scan check of both
+levels, and the ECO guard check on the placed tile. `.ci/run` calls it with eight threads.
 
 ## Back end and sign-off
 
@@ -92,15 +91,14 @@ the lane to GDS against them and writes its views, then runs `signoff run` on bo
 and the project's own scripts side by side, and ends with one table of results
 (`scripts/signoff_all.sh`, logs and `summary.txt` in `build/signoff-all/`). Each level's
 sign-off run and scripts start as soon as that level is built, and the steps of a level
-that failed to build are not run. Signoff-5, from a clean clone of fc8ce6d with an
-empty build folder, took 16,640 s on this machine (15 cores): the tile's build 3,158 s on
-13 threads, the lane's 7,659 s on 8 beside the tile's sign-off and virus ranking, then the
-lane's sign-off (2,907 s), flat timing and the lane's scan shift (5,819 s of Icarus, the
-last to end). Both sign-off runs in it ended SIGNOFF FAIL: the tile's on the record check,
-which could not read `runs/signoff.csv` (its header row was out of place, fixed in
-ebcbb77; run again, the tile ended SIGNOFF OPEN), and the lane's on the misses that the
-ECO stage, added after it, closes. That run predates the ECO stage, which adds about 20
-minutes to the lane (`runs/runs.rst`). The stages can also be run one by one:
+that failed to build are not run. Signoff-6, from a clean clone of 73a68cb with an
+empty build folder, took 14,059 s on this machine (15 cores): the tile's build 2,838 s on
+13 threads, the lane's 6,440 s on 8 beside the tile's sign-off and virus ranking (route
+4,650 s, ECO stage 114 s, finish 678 s), then the lane's sign-off (2,122 s), flat timing
+and the lane's scan shift (4,777 s of Icarus, the last to end). Every step passed, and
+both sign-off runs ended SIGNOFF OPEN (`runs/signoff-6_summary.txt`). Its flat-timing step
+ran the script of 73a68cb, which timed SI setup in func mode; the script of this commit,
+run on the same databases afterwards, passes (`runs/runs.rst`). The stages can also be run one by one:
 
     make tile-final tile-views
     make lane-final lane-views LANE_TILE_VIEWS=views
@@ -121,7 +119,9 @@ without moving a cell or a wire (`flow/scripts/lane_eco.tcl`, report in
 markers touch, and on the extracted wires it swaps the drivers on failing slew, setup and
 hold paths to their faster or slower threshold twins, which share outline and pins. Hold
 misses that need buffers stay open, since buffers need the router again, and a detailed
-route of the routed lane routed every net anew (`runs/runs.rst`, ECO stage).
+route of the routed lane routed every net anew (`runs/runs.rst`, ECO stage). The stage
+proves at its end that it changed nothing but thresholds (`flow/scripts/eco_guard.tcl`),
+and `make eco-guard-check`, part of `make test`, feeds that guard good and bad edits.
 
 ## Layout of the repository
 

@@ -56,3 +56,10 @@ min = 48
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 28
+
+# OUTLINE
+# The 2:1 lane around eight 123.12 um tiles with channels of at most 12 um, fixed at RTL
+# freeze: 669.6 by 334.8 um, PLL keep-out included.
+[[goal]]
+figure = "die_area_um2"
+max = 224200

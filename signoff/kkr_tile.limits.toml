@@ -21,3 +21,9 @@ name = "core_clk"
 modes = ["shift"]
 period_ns = 10.0               # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.027]
+
+# OUTLINE
+# The tile's outline at 58% utilization of its cells, fixed at RTL freeze: 123.12 um square.
+[[goal]]
+figure = "die_area_um2"
+max = 15200

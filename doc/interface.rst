@@ -46,7 +46,25 @@ count as zero intensity in the filter windows of their neighbours, as does every
 before the first accepted one after a core reset.
 
 While ``fld_valid`` is low, ``fld_i`` and ``fld_q`` hold the values of the last valid
-output cycle. After a core reset they are undefined until the first valid output.
+output cycle. Before the first valid output after a core reset they hold the reset field,
+provided the reset was long enough to flush the pipeline. The clock gates are held open in
+reset and the log stage loads code 0, so every stage fills with a zero-intensity cycle,
+computed at amplitude 0 and with ``LSB`` at 0. With A the first edge at which
+``core_rst_n`` is sampled low, a core reset that is sampled low at 19 consecutive edges or
+more (A to A+18) puts the reset field on the bus after edge A+20. The bus then holds it
+for the rest of the reset and after it, until the first valid output. After a shorter core
+reset, ``fld_i`` and ``fld_q`` are undefined until the first valid output, because some
+stages still hold values from before the reset.
+
+The reset field is the same in every tile, a magnitude of 64 turned by the lane's
+rotation:
+
+======== ===== ===== ===== ===== ===== =====
+lane i   0     1     2     3     4     5
+======== ===== ===== ===== ===== ===== =====
+fld_i    64    32    -32   -64   -32   32
+fld_q    0     -55   -55   0     55    55
+======== ===== ===== ===== ===== ===== =====
 
 The field of a valid input cycle :math:`t` follows from the samples of cycles
 :math:`t-1`, :math:`t` and :math:`t+1` (zero for a cycle that was not valid), and from
@@ -133,8 +151,8 @@ of its own clock. A one-cycle management reset that ends one edge after a reques
 can, with a core reset close behind it, acknowledge a new request with the previous one's
 data. Both resets must be asserted at power-up, with both clocks running, for at least 4
 cycles of the slower clock. Outputs are defined from
-then on: ``fld_valid`` and ``reg_ack`` low, ``reg_rdata`` 0, ``scan_out`` don't care
-outside shift.
+then on: ``fld_valid`` and ``reg_ack`` low, ``reg_rdata`` 0, ``fld_i`` and ``fld_q`` the
+reset field, ``scan_out`` don't care outside shift.
 
 Core reset alone
    The sample port accepts nothing while the core is in reset. With R the first core edge

@@ -329,7 +329,11 @@ behind a gate. Valid bits, state machines, counters, the log output registers, t
 spine stages, the halo registers and ``stat_sat`` run on the free clock.
 
 While ``fld_valid`` is low, ``fld_i`` and ``fld_q`` keep the last valid cycle's values.
-After a core reset they are undefined until the first valid cycle leaves.
+Because every gate is open in reset, a core reset of at least 19 cycles flushes the
+pipeline, and the bus then shows the reset field of the interface specification until the
+first valid cycle leaves. The 19 cycles are the tile reset register, the log output
+register, the 16 stages from there to the lane output register, and one more for the past
+halo of tile 0, which comes from the previous cycle through ``stage_2``.
 
 Flops are swapped for scan flops (SDFH) by script after synthesis. The tile has 8
 chains. Lane chain j (0 to 7) threads chain j of tiles 0 to 7 in ring order, chain 8

@@ -17,6 +17,7 @@ FIELD_MIN = -512
 FIELD_MAX = 511
 AMPLITUDE_MAX = 2**15 - 1
 COUNT_MAX = 2**32 - 1
+RESET_FLUSH_CYCLES = 19              # core reset cycles that leave the field bus defined
 
 LOG_COEF = kkr_tables.log_table()
 EXP_COEF = kkr_tables.exp_table()
@@ -203,15 +204,29 @@ def stream_arrays(valid, samples, amplitude, lsb, length=DEFAULT_LENGTH):
     return field_i, field_q, tile_sat
 
 
-def stream(cycles, amplitude, lsb, length=DEFAULT_LENGTH):
+def reset_field(length=DEFAULT_LENGTH):
+    """Field bus after a core reset of RESET_FLUSH_CYCLES or more, as (fld_i, fld_q).
+
+    Every stage loads in reset and the log stage loads code 0, so the bus shows one
+    zero-intensity cycle at amplitude 0 and LSB 0.
+    """
+    field_i, field_q, _ = stream_arrays(np.array([True]), np.zeros((1, SAMPLES), np.int64), 0, False, length)
+    return [int(v) for v in field_i[0]], [int(v) for v in field_q[0]]
+
+
+def stream(cycles, amplitude, lsb, length=DEFAULT_LENGTH, reset_cycles=None):
     """Output cycle of every input cycle, in order, each leaving LATENCY cycles later.
 
-    Outside a valid cycle the field holds the last valid cycle's values (None before the first).
+    Outside a valid cycle the field holds the last valid cycle's values. Before the first,
+    it holds the reset field after a core reset of reset_cycles >= RESET_FLUSH_CYCLES, and
+    is undefined (None) after a shorter or unknown one.
     """
     valid, samples = as_arrays(cycles)
     field_i, field_q, tile_sat = stream_arrays(valid, samples, amplitude, lsb, length)
     outputs = []
     held_i = held_q = None
+    if reset_cycles is not None and reset_cycles >= RESET_FLUSH_CYCLES:
+        held_i, held_q = reset_field(length)
     for t in range(len(cycles)):
         if valid[t]:
             held_i = [int(v) for v in field_i[t]]
@@ -293,8 +308,8 @@ class LaneTrace:
     lsb: list
 
 
-def lane(cycles, registers=RESET_REGISTERS, length=DEFAULT_LENGTH):
-    """Lane model with the estimator, from the first edge after a core reset.
+def lane(cycles, registers=RESET_REGISTERS, length=DEFAULT_LENGTH, reset_cycles=None):
+    """Lane model with the estimator, from the first edge after a core reset of reset_cycles.
 
     Input cycle t is captured at edge t. registers is one setting for every edge or a list
     whose entry j stands just after edge j (the last entry holds beyond the list).
@@ -324,7 +339,7 @@ def lane(cycles, registers=RESET_REGISTERS, length=DEFAULT_LENGTH):
         in_use.append(setting.amp_override if setting.override else amplitudes[t + 15])
         sideband.append(setting.lsb)
 
-    outputs = stream(cycles, in_use, sideband, length)
+    outputs = stream(cycles, in_use, sideband, length, reset_cycles)
     return outputs, LaneTrace(means, amplitudes, in_use, sideband)
 
 

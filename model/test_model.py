@@ -257,6 +257,21 @@ class StreamTest(unittest.TestCase):
                 self.assertEqual(after.fld_i, before.fld_i)
                 self.assertEqual(after.fld_q, before.fld_q)
 
+    def test_reset_field(self):
+        field_i, field_q = kkr_model.reset_field()
+        for m in range(SAMPLES):
+            i0, q0 = kkr_model.products(0, 0)
+            self.assertEqual((field_i[m], field_q[m]), kkr_model.carrier(i0, q0, 0, m % 6, 0)[:2])
+        self.assertEqual(field_i[:6], [64, 32, -32, -64, -32, 32])
+        self.assertEqual(field_q[:6], [0, -55, -55, 0, 55, 55])
+        cycles = [(False, [0] * SAMPLES)] * 3 + random_cycles(np.random.default_rng(7), 20)
+        flushed = kkr_model.stream(cycles, 0, 0, reset_cycles=kkr_model.RESET_FLUSH_CYCLES)
+        short = kkr_model.stream(cycles, 0, 0, reset_cycles=kkr_model.RESET_FLUSH_CYCLES - 1)
+        for t in range(3):
+            self.assertEqual((flushed[t].fld_i, flushed[t].fld_q), (field_i, field_q))
+            self.assertIsNone(short[t].fld_i)
+        self.assertEqual(flushed[3:], short[3:])
+
     def test_saturation_count(self):
         loud = [255] * SAMPLES
         cycles = [(True, loud), (False, loud), (True, loud), (True, [10] * SAMPLES)]

@@ -9,6 +9,7 @@ module kkr_lane_tb;
   localparam int HISTORY = 65536;          // core edges of register values for read windows
   localparam int COUNT_SKEW = 3;           // edges between an output cycle and its count, either way
   localparam int PRINT_LIMIT = 30;
+  localparam int FLUSH_EDGES = 19;         // acting reset edges until the outputs show the reset field
 
   localparam logic [7:0] ADDR_ID = 8'h00;
   localparam logic [7:0] ADDR_CONTROL = 8'h01;
@@ -359,6 +360,11 @@ module kkr_lane_tb;
   bit held_known = 1'b0;
   logic [479:0] held_i = '0;
   logic [479:0] held_q = '0;
+  int reset_acting_edges = 0;              // consecutive edges with the core reset acting
+  bit held_is_reset = 1'b0;
+  int reset_field_checked = 0;
+  logic [479:0] reset_field_i = '0;
+  logic [479:0] reset_field_q = '0;
 
   // output statistics
   int outputs_checked = 0;
@@ -545,6 +551,23 @@ module kkr_lane_tb;
     ring_uncertain[slot] = control_write_pending;
   endfunction
 
+  // field of a zero-intensity cycle at amplitude 0 and LSB 0, which every stage loads in reset
+  function automatic void build_reset_field();
+    logic [63:0] products;
+    longint real_part;
+    longint imag_part;
+    int value;
+    products = sample_products(0, 0);
+    for (int m = 0; m < SAMPLES; m++) begin
+      {real_part, imag_part} = rotate(m % 6, longint'($signed(products[63:32])),
+                                      longint'($signed(products[31:0])));
+      value = clamp_field((real_part + 512) >>> 10);
+      reset_field_i[10*m +: 10] = value[9:0];
+      value = clamp_field((imag_part + 512) >>> 10);
+      reset_field_q[10*m +: 10] = value[9:0];
+    end
+  endfunction
+
   function automatic void model_core_reset(int edge_index);
     for (int slot = 0; slot < RING; slot++)
       ring_accepted[slot] = 1'b0;
@@ -560,6 +583,13 @@ module kkr_lane_tb;
     clear_hi = edge_index;
     sat_hi_snapshot = 0;
     held_known = 1'b0;
+    held_is_reset = 1'b0;
+    if (reset_acting_edges >= FLUSH_EDGES) begin
+      held_i = reset_field_i;
+      held_q = reset_field_q;
+      held_known = 1'b1;
+      held_is_reset = 1'b1;
+    end
   endfunction
 
   // estimator before the capture of this edge
@@ -588,6 +618,7 @@ module kkr_lane_tb;
     edge_index = core_edge;
     slot = slot_of(edge_index);
     core_reset_acting = (sync_second == 1'b0);
+    reset_acting_edges = core_reset_acting ? reset_acting_edges + 1 : 0;
     sync_second = sync_first;
     sync_first = core_rst_n;
     if (core_rst_n == 1'b0 && core_pin_previous == 1'b1)
@@ -695,8 +726,13 @@ module kkr_lane_tb;
       held_i = fld_i;
       held_q = fld_q;
       held_known = 1'b1;
+      held_is_reset = 1'b0;
     end else if (held_known) begin
-      if (fld_i !== held_i || fld_q !== held_q)
+      if (held_is_reset)
+        reset_field_checked++;
+      if (held_is_reset && (fld_i !== held_i || fld_q !== held_q))
+        fail("fld_i or fld_q differ from the reset field after a flushing core reset");
+      else if (fld_i !== held_i || fld_q !== held_q)
         fail("fld_i or fld_q changed while fld_valid was low");
     end
   endfunction
@@ -2126,6 +2162,7 @@ module kkr_lane_tb;
     for (int index = 0; index < TAPS; index++)
       taps[index] = kkr_tables_pkg::hilbert_tap(N, index);
     build_tables();
+    build_reset_field();
     for (int slot = 0; slot < RING; slot++) begin
       ring_accepted[slot] = 1'b0;
       ring_mean[slot] = 0;
@@ -2181,6 +2218,7 @@ module kkr_lane_tb;
     if (outputs_checked == 0)
       fail("no field output was compared");
     $display("INFO %s: %0d field cycles compared, %0d core edges", test_name, outputs_checked, core_edge - 1000);
+    $display("INFO %s: %0d cycles held the reset field", test_name, reset_field_checked);
     if (errors == 0)
       $display("BENCH PASS");
     else

@@ -6,7 +6,7 @@ lane=${LANE_RESULTS:-build/flow/lane/results/asap7/kkr_lane/base}
 tile=${TILE_RESULTS:-build/flow/tile/results/asap7/kkr_tile/base}
 platform=${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}
 limit=${SKEW_LIMIT_PS:-100}
-work=build/flat
+work=${FLAT_WORK:-build/flat}
 read -r -a modes <<< "${FLAT_MODES:-func shift}"
 read -r -a corners <<< "${FLAT_CORNERS:-SS FF TT}"
 
@@ -44,6 +44,11 @@ declare -A status
 for corner in "${corners[@]}"; do
   for mode in "${modes[@]}"; do
     run="$mode-$corner"
+    # FLAT_JUDGE_ONLY=1 judges the figures that an earlier run left in the work folder.
+    if [ "${FLAT_JUDGE_ONLY:-0}" = 1 ]; then
+      status[$run]="done earlier"
+      continue
+    fi
     rm -f "$work/$run".{log,rpt,figures,annotation}
 
     waited=0
@@ -84,6 +89,7 @@ clock_keys=(min_ps max_ps skew_ps min_at max_at)
 number='^-?[0-9]+([.][0-9]+)?$'
 worst_skew=
 worst_run=
+missed=()
 row='%-6s %-6s %9s %10s %5s %9s %9s %5s   %-16s %-16s %9s %9s\n'
 echo
 printf "$row" mode corner "setup WNS" "setup TNS" viol "hold WNS" "hold TNS" viol \
@@ -124,6 +130,13 @@ for corner in "${corners[@]}"; do
       continue
     fi
 
+    for check in setup hold; do
+      if awk -v slack="${figure[${check}_wns_ps]}" 'BEGIN { exit !(slack < 0) }'; then
+        missed+=("$check ${figure[${check}_wns_ps]} ps in $run")
+        failed=1
+      fi
+    done
+
     core_min="n/a"
     core_max="${figure[core_unclocked]} unclocked"
     if [ "${figure[core_unclocked]}" = 0 ]; then
@@ -152,6 +165,9 @@ echo "leaves its clock unmeasured. Reports: $work/MODE-CORNER.rpt"
 if [ -n "$worst_skew" ]; then
   echo "core_clk skew across the hierarchy: at most $worst_skew ps ($worst_run), limit $limit ps"
 fi
+for miss in "${missed[@]}"; do
+  echo "negative slack: $miss"
+done
 if [ "$failed" -ne 0 ]; then
   echo "FLAT TIMING FAIL"
   exit 1

@@ -273,6 +273,7 @@ lane-views: | $(LANE_FINAL_STAMP)
 	$(LANE_ORFS) FLOW_VARIANT=$(LANE_VIEWS_VARIANT) run RUN_SCRIPT=flow/scripts/abstract.tcl \
 	  RUN_LOG_NAME_STEM=views_typical ABSTRACT_SOURCE=6_final CORNER=TC KKR_VIEW=typical \
 	  ADDITIONAL_LIBS=$(TILE_WORK)/views/kkr_tile_typical.lib KKR_VIEWS=$(LANE_WORK)/views
+	$(PYTHON) flow/scripts/lef_keepout.py $(LANE_WORK)/views/kkr_lane.lef
 
 # SLVT share of both finished levels, each against its cap.
 vt-share: | $(TILE_FINAL_STAMP) $(LANE_FINAL_STAMP)

@@ -202,3 +202,14 @@ scan_out     8       out    chain outputs
 
 H is the halo width, (N-1)/2 with N the Hilbert length. Inside the lane, the tile's
 ``fld_valid`` leaves at edge 19 and its ``log_data`` after edge 5 of its cycle.
+
+Scan chains
+-----------
+
+With ``scan_en`` high, each chain shifts one position per edge of its clock, from
+``scan_in`` to ``scan_out``. The scan flop (SDFH) has only an inverted output, so a chain
+with an odd number of flops delivers its data inverted. The chain lengths come from the
+layout. In signoff-6 the lane's chains 0 to 8 (4,112 to 4,544 flops) shift true and chain
+9 (47 management flops) shifts inverted, and in the tile the chains of 567 flops invert
+and those of 568 do not. ``scripts/run_scan_shift.sh`` prints each chain's length and
+polarity for the layout at hand.

@@ -369,6 +369,9 @@ With the edge margin :math:`m = 5` um:
 * at :math:`s = 80` um: a 450 x 225 um die, :math:`g = 55` um, a 90 um keep-out (8.0% of
   the die) and a 5 um gap between the keep-out and tile 7.
 
+The flow rounds :math:`W` up to the 4.32 um pitch of the lane's M7 straps
+(``floorplan_size.py``), and the tile columns then share the extra width.
+
 The ring order 0 to 7 is a serpentine, so each tile's halo partners are at most three
 columns away (four at N = 39 and above) or across the channel. Tile pins sit on the tile's
 north edge in its own frame, so placing the top row MX and the bottom row MY turns them to
@@ -381,8 +384,9 @@ the clock tree and repair about 16%, so :math:`s` is first set from 1.3 times th
 synthesized area at 58% and confirmed on the first routed tile before the lane floorplan
 and the bump map are fixed. The first routed tile (131.76 um) held 50.1%, a growth of 1.14
 over its 7,398 um2 of synthesized cells, so the side is set from 1.14 times the
-synthesized area: 123.12 um at N = 23, giving a 669.6 x 334.8 um die, a 78.6 um channel
-and a 133.9 um keep-out.
+synthesized area: 123.12 um at N = 23. :math:`W = 665.6` um rounds up to 669.6 um, so the
+die is 669.6 x 334.8 um, with a 133.9 um keep-out. In the routed lane the columns stand
+133.056 um apart (:math:`c` = 9.94 um) and the channel is 78.30 um high.
 
 Top placement. The input registers and the estimator belong at the west end, the output
 registers and the register port in the north-east slot. Each tile takes its amplitude and
@@ -447,10 +451,10 @@ each gate whose latest register is a step or more before the tile's latest regis
 delay buffers ahead of it, then each leaf more than 10 ps before that latest arrival gets
 them ahead of its driver, bounded so that no register passes the latest.
 
-The root is not yet in the channel as planned, and the flat skew across both levels is
-not yet measured within 100 ps (``runs/runs.rst``). The additions were judged at the tree
-and at global route in trials (lane-13 to lane-16, and a tile trial), and have not yet
-been routed in detail.
+The additions were judged at the tree and at global route in trials (lane-13 to
+lane-16, and a tile trial) and then routed in lane-17 and later. The root stays where the
+tree builder puts it, not in the channel as first planned. Across both levels the routed
+lane of signoff-6 has 87.4 ps of core skew at SS (flat timing, ``runs/runs.rst``).
 
 The input registers' clock gate is clocked ahead of its registers, and its enable is
 ``smp_valid``, late in its port budget. The tree stage therefore moves the OR that forms
@@ -471,20 +475,26 @@ derived again from buffered wire delay at that length.
 Power grid and IR drop
 ----------------------
 
-Bumps sit on a 50 um grid centred on the die (five rows 12.5 um from the edges at
-H = 225 um), over the whole die except the keep-out, in a checkerboard of VDD and VSS.
+Bumps sit on a 50 um grid centred on the die, over the whole die except the keep-out, in
+a checkerboard of VDD and VSS. On the 669.6 x 334.8 um die that is 13 columns and 7 rows
+with margins of 34.8 and 17.4 um, and 82 bumps (41 a rail) once the keep-out's nine are
+left out.
 Each bump feeds the M9 straps under its 20 um pad, and the sign-off sources are points on
 those straps.
 
 * Tile: M1 rails, M2 to M6 straps, M6 straps as the block's supply pins.
 * Top: M7 straps over everything, M8 and M9 straps covering at least 30% of their layer
-  per rail, and denser M7 and M8 around the keep-out, where tiles 0 and 7 lose bumps.
+  per rail, and twice the M7 straps (half the pitch) over the two western columns beside the keep-out,
+  where tiles 0 and 7 lose bumps. M8 stays at 1.6 um in 5.2 um there, near the most that
+  the spacing of wide M8 allows.
 
 The requirement is 3% of VDD per rail at 1.25 times the power-virus power. Static drop is
 linear in current, so that is 2.4% at the virus power. The drops of the two levels add,
 and we share the budget as 0.6% for the tile (fed at its pins) and 1.8% for the top (bumps
-to the tile pins and the top's cells). A sheet estimate at about 2.3 W/mm² puts the top's
-worst drop near 1.35%, at tile 7.
+to the tile pins and the top's cells). A sheet estimate at about 2.3 W/mm² put the top's
+worst drop near 1.35%, at tile 7. Signoff-6 measured 1.48% (VDD) and 1.54% (VSS) at the
+virus power, worst at the pins of tile 3 beside the north-east slot. Sign-off judges IR
+at its power corner, TT at 0.7 V, and the limit is taken against that VDD.
 
 The bump feed points come from the lane's floorplan (``lane_bumps.tcl``) and are kept in
 ``signoff/kkr_lane.sources.toml`` (``make lane-power-sources`` writes it, and

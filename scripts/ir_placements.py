@@ -369,6 +369,55 @@ def draw_lane(level, rail, die, tiles, keepouts, full_scale, supply, run, path):
     ir_map.save(path)
 
 
+def placed_drops(tile_level, rail, tile, width, height):
+    """The tile's own node drops moved to the lane, each with the top's drop at its pins."""
+    x0, y0 = tile["x"], tile["y"]
+    top_mv = tile[rail]["top_mv"]
+    points = []
+    for _, x, y, drop in tile_level["rails"][rail]["drops"]:
+        if tile["orient"] == "MX":
+            x, y = x, height - y
+        elif tile["orient"] == "MY":
+            x, y = width - x, y
+        elif tile["orient"] == "R180":
+            x, y = width - x, height - y
+        elif tile["orient"] != "R0":
+            raise InputError(f"{tile['name']}: orientation {tile['orient']} is not drawn")
+        points.append((x0 + x, y0 + y, (drop + top_mv) * POWER_SCALE))
+    return points
+
+
+def draw_placement(tile_level, lane_level, rail, die, tiles, keepouts, tile_size, full_scale, supply,
+                   run, placed, image_path, table_path):
+    names = {tile["name"] for tile in tiles}
+    points = placed_drops(tile_level, rail, placed, *tile_size)
+    ir_map = Map(die, LANE_WIDTH_PX, full_scale, supply)
+    ir_map.bins([(x, y, drop * POWER_SCALE) for name, x, y, drop in lane_level["rails"][rail]["drops"]
+                 if name not in names], LANE_BIN_UM)
+    for tile in tiles:
+        if tile is placed:
+            continue
+        ir_map.fill(tile["box"], tile[rail]["top_mv"] * POWER_SCALE)
+        ir_map.outline(tile["box"])
+    ir_map.bins(points, LANE_BIN_UM)
+    ir_map.outline(placed["box"])
+    for box in keepouts:
+        ir_map.outline(box)
+        ir_map.caption(box, ["PLL keep-out"])
+    ir_map.outline(die)
+    worst = max(points, key=lambda point: point[2])
+    ir_map.marker(worst[0], worst[1], f"{worst[2]:.2f} mV")
+    ir_map.legend(f"{placed['name']} {rail}, {run}, tile plus top at {POWER_SCALE} x virus power")
+    ir_map.save(image_path)
+
+    with open(table_path, "w", newline="") as table:
+        writer = csv.writer(table)
+        writer.writerow(["x_um", "y_um", "drop_mv"])
+        for x, y, drop in points:
+            writer.writerow([f"{x:.3f}", f"{y:.3f}", f"{drop:.4f}"])
+    return worst
+
+
 # TABLE
 def print_table(tile_level, lane_level, tiles, supply, limit, names):
     def pct(mv):
@@ -500,6 +549,21 @@ def main():
         path = os.path.join(args.out, f"lane_{rail}.png")
         draw_lane(lane_level, rail, lane_die, tiles, keepouts, lane_scale, supply, names[1], path)
         print(f"map: {os.path.relpath(path)} ({os.path.getsize(path) / 1000:.1f} kB)")
+
+    # One map and one voltage table for each placement and rail: the tile's own drop moved
+    # into the lane, plus the top's worst drop at that tile's pins.
+    tile_size = (tile_die[2] - tile_die[0], tile_die[3] - tile_die[1])
+    placement_scale = scale_top(POWER_SCALE * max(
+        tile_level["rails"][rail]["worst"][3] + tile[rail]["top_mv"] for rail in RAILS for tile in tiles))
+    print()
+    for rail in RAILS:
+        for tile in tiles:
+            image = os.path.join(args.out, f"placement_{tile['name']}_{rail}.png")
+            table = os.path.join(args.out, f"placement_{tile['name']}_{rail}.csv")
+            worst = draw_placement(tile_level, lane_level, rail, lane_die, tiles, keepouts, tile_size,
+                                   placement_scale, supply, names[1], tile, image, table)
+            print(f"placement map: {os.path.relpath(image)} ({os.path.getsize(image) / 1000:.1f} kB), "
+                  f"worst {worst[2]:.3f} mV at ({worst[0]:.3f}, {worst[1]:.3f})")
 
     print()
     if failures:

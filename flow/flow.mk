@@ -61,7 +61,8 @@ TILE_PLACE_HASH := $(call stage_hash,$(TILE_FLOORPLAN_HASH) $(call config_sectio
   flow/scripts/vt_share.tcl)
 TILE_ABSTRACT_HASH := $(call stage_hash,$(TILE_PLACE_HASH),flow/scripts/abstract.tcl)
 TILE_CTS_HASH := $(call stage_hash,$(TILE_PLACE_HASH) $(call config_section,flow/tile/config.mk,CLOCK TREE), \
-  flow/scripts/cts_wire.tcl flow/scripts/tile_cts.tcl flow/scripts/clock_branches.tcl flow/scripts/cts_repair.tcl)
+  flow/scripts/cts_wire.tcl flow/scripts/tile_cts.tcl flow/scripts/clock_branches.tcl flow/scripts/cts_repair.tcl \
+  flow/scripts/clock_on_straps.tcl)
 TILE_ROUTE_HASH := $(call stage_hash,$(TILE_CTS_HASH) $(call config_section,flow/tile/config.mk,ROUTING))
 TILE_FINAL_HASH := $(call stage_hash,$(TILE_ROUTE_HASH) $(call config_section,flow/tile/config.mk,FINISH))
 TILE_FINAL_VIEWS_HASH := $(call stage_hash,$(TILE_FINAL_HASH),flow/scripts/abstract.tcl)

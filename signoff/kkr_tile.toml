@@ -29,7 +29,7 @@ load_ff = 10
 
 [[timing.port]]
 name = "halo_*"
-input_ns = [0.0, 0.450]
+input_ns = [0.0, 0.550]
 
 [[timing.port]]
 name = "log_*"

@@ -29,7 +29,20 @@ add_pdn_stripe -grid lane -layer M7 -width 0.544 -spacing 0.48 -pitch 4.32 -offs
   -number_of_straps [expr {int(ceil(($band - 3.16) / 4.32))}]
 
 # TILE PINS
-# The tiles' M6 straps are their supply pins. pdngen's default V6 arrays are too dense
-# for the deck, so the cuts get a wider pitch.
-define_pdn_grid -name tiles -voltage_domains CORE -macro -cells kkr_tile -halo {2 2 2 2}
-add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
+# The tiles' M6 straps are their supply pins. Over every tile the M7 pattern is doubled
+# as in the western band: in signoff-6 tiles 3 and 5, which sit over two bump columns
+# and not three, had the worst drop at their pins (10.3 mV VDD, 10.8 mV VSS at virus
+# power), and a trial with the doubled M7 over the tile rows took 1.1 and 2.1 mV off
+# them. pdngen cuts the lane's M7 straps where a tile's grid has its own, and the halo
+# reaches the die edge on each row's outer side, since a 3 um strip there cannot hold a
+# strap. The lane's signals use little M7 over the tiles. pdngen's default V6 arrays are
+# too dense for the deck, so the cuts get a wider pitch.
+foreach {row instances halo} {
+  north {u_tile_0 u_tile_1 u_tile_2 u_tile_3} {2 2 2 6}
+  south {u_tile_4 u_tile_5 u_tile_6 u_tile_7} {2 6 2 2}
+} {
+  define_pdn_grid -name tiles_$row -voltage_domains CORE -macro -instances $instances -halo $halo
+  add_pdn_stripe -grid tiles_$row -layer M7 -width 0.544 -spacing 0.48 -pitch 2.16 -offset 1.0
+  add_pdn_connect -grid tiles_$row -layers {M6 M7} -cut_pitch 0.078
+  add_pdn_connect -grid tiles_$row -layers {M7 M8}
+}

@@ -13,4 +13,5 @@ set corner [expr {[dict exists $means slow] ? "slow" : [lindex [dict keys $means
   $::env(CLOCK_DELAY_BUFFER) $::env(CLOCK_LEAF_ROUNDS)
 ::kkr_clock_report core_clk $corner
 
+source flow/scripts/clock_on_straps.tcl
 source flow/scripts/cts_repair.tcl

@@ -23,9 +23,10 @@ set_load 10 [all_outputs]
 
 # PORT BUDGETS
 # The lane floorplan sets the outside share of each path, counted from the mean clock
-# arrival at the registers (s = 80 um, c = 10 um, g = 55 um at 888.8 ps):
-#   halo_past, halo_next   450 ps  a spine stage register up to four columns (about
-#                                  360 um) away, clock-to-output plus a buffered wire
+# arrival at the registers (s = 123.12 um, c = 10 um at 888.8 ps):
+#   halo_past, halo_next   550 ps  a spine stage register up to four columns (about
+#                                  570 um of route) away, clock-to-output plus a
+#                                  buffered wire, derived as 543 ps in the plan
 #   smp_*, cfg_*, reset    250 ps  the spine register of the tile's own column, across
 #                                  the channel
 #   log_data               300 ps  the gather register of the tile's column, whose
@@ -33,13 +34,14 @@ set_load 10 [all_outputs]
 #   fld_*, stat_sat        250 ps  the field transport register of the tile's column
 #   scan_*                 250 ps  the neighbouring tile of the ring, or the lane pin
 # Every input meets its first flop and every output leaves a flop, so the tile's own
-# share is a short wire and the remainder of the period is margin. The halo distance
-# grows with the column pitch s + c, so a larger tile needs these figures again.
+# share is a short wire and the remainder of the period is margin. Lane-20's routed halo
+# paths reached 496.5 ps at SS, over the 450 ps that the tile had until then at 63 of
+# 1,760 pins.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
 set halo_inputs [get_ports {halo_past[*] halo_next[*]}]
-set_input_delay {*}$outside -max 450 $halo_inputs
+set_input_delay {*}$outside -max 550 $halo_inputs
 set_input_delay {*}$outside -min 0 $halo_inputs
 
 set column_inputs [get_ports {smp_valid smp_data[*] cfg_amp[*] cfg_lsb core_rst_n}]

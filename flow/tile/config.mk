@@ -56,6 +56,9 @@ export CLOCK_LEAF_TOLERANCE = 10
 export CLOCK_DELAY_STEP = 25
 export CLOCK_DELAY_BUFFER = BUFx2_ASAP7_75t_L
 export CLOCK_LEAF_ROUNDS = 8
+# Clock cells go onto the nearest M5 strap pair with room in their row, or the next one
+# (clock_on_straps.tcl). On tile-7's tree 987 of 989 moved, 1.7 um each on average.
+export CLOCK_STRAP_REACH = 8.1
 export KKR_FLOW_SDC = flow/sdc/kkr_tile.flow.sdc
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
 # At 10 ps, six port inputs (halo_next) still missed hold by up to 6.6 ps at sign-off,

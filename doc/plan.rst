@@ -466,11 +466,44 @@ Setup is judged at SS 0.63 V 100 C and hold at SS and FF, with 27 ps of setup an
 hold uncertainty and 5% OCV derates, scan flops and clock gates in.
 
 Port budgets of the tile follow from the lane floorplan. A halo value leaves a spine
-register up to four columns away, about 360 um at s = 80 um and 530 um at s = 123 um, so
-the halo inputs get 450 ps. Samples, configuration and field each cross only their own
-column, so they get 250 ps, and the log outputs 300 ps. The placed lane at s = 123 um
-(trial-4) has no failing path into a halo input, but the 450 ps figure has not been
-derived again from buffered wire delay at that length.
+register up to four columns away. At s = 80 um that gave the halo inputs 450 ps. Samples,
+configuration and field each cross only their own column, so they get 250 ps, and the log
+outputs 300 ps. Derived again at the released
+side (s = 123.12 um, c = 10 um), the halo route is about 570 um, which is four column
+pitches of 133.12 um and half the spine channel to the tile edge. At SS the halo share
+adds up to about 540 ps:
+
+==================================================== ======
+part of the halo share                               ps
+==================================================== ======
+launch register clocked after the capturing tile     46
+SDFHx1 stage register, clock to QN                   77
+570 um of repeated wire at 0.70 ps/um                400
+5% late derate on the wire                           20
+total                                                543
+==================================================== ======
+
+The wire figure lies between BUFx6f and BUFx4f repeaters at their best spacing (0.65
+and 0.73 ps/um, every 95 and 110 um), on the layers that lane-20 routes its halo nets on
+(M2 23%, M3 10%, M4 36%, M5 11% and M6 20% of their length), which average 26 ohm/um
+and 0.18 fF/um in the platform's layer RC. With BUFx6f throughout the total is 510 ps,
+and at c = 12 um it grows by about 6 ps. The clock offset is the latest top register
+(746.1 ps) against the earliest tile mean (699.9 ps) in signoff-6's flat timing at SS.
+
+We measured the routed halo paths of lane-20 in a flat session at SS in func mode,
+from the arrival at the first cell inside each tile to that tile's mean register clock
+arrival. At N = 23 no partner is more than three columns away.
+
+* The worst is 496.5 ps, at ``u_tile_4`` ``halo_past[93]``. Its 433 um of wire end in an
+  unbuffered 220 um segment behind a BUFx3, 157 um of it on M2.
+* 63 of the 1,760 halo pins are over 450 ps and 196 are over 400 ps.
+* That worst path still has 96.2 ps of slack at its tile register, because the tile's
+  own share is a few hold buffers.
+
+The halo inputs therefore get 550 ps from a4f0605 on. The builds before it (signoff-6
+and earlier) timed the tile with 450 ps, about 90 ps less than the floorplan gives, and
+only flat timing across both levels covered the difference. The tile's input stage has
+room for it, since every halo input meets a flop through a short wire.
 
 Power grid and IR drop
 ----------------------
@@ -506,6 +539,43 @@ the top's own cells to 3% per rail.
 The power virus is a testbench run (wideband, full-scale samples every cycle). Its power
 comes from sign-off's power analysis on the final netlist, and a project script confirms
 that it draws more than every other run, the sustained workload included.
+
+IR hot spots
+~~~~~~~~~~~~
+
+A grid can meet the limit and still have places whose drop is set by a local cause. We
+define a hot spot per level and rail from the sign-off voltage tables at the virus power:
+
+* The drop of a cell is its supply pin's drop in its level's table. At the lane only the
+  top's own cells count, and the tiles enter through the placement sums.
+* A window is one strap pitch square, stepped by half a pitch: 5.4 um in the tile (its M5
+  and M6 straps of each net) and 5.2 um in the lane (its M8 and M9 straps, with at least
+  one M7 strap of each net under them). A window is judged when it holds at least a
+  quarter of the median window's cells.
+* A window is hot when the mean drop of its cells exceeds 1.5 times the level's mean drop
+  on that rail. Hot windows that touch form one hot spot.
+
+Each piece of the supply path is a line loaded along its length and fed at one or both
+ends (a rail between via stacks, a strap between crossings, an M9 strap between bumps).
+Its worst drop is 1.5 times its mean, so a uniformly loaded, uniformly fed grid has no hot
+window. A hot window needs a load concentrated within about one strap pitch, or a gap in
+the feed. The rule is relative, so a fix that lowers the level's mean can make new
+windows hot beside it. We therefore judge each hot spot of the first map again after the
+fix, and list new ones apart. The limit itself stays 3% per rail at 1.25 times the virus
+power.
+
+``scripts/hot_spots.py`` applies the rule to the sign-off folders of both levels and lists
+each hot spot with its box, peak, factor over the mean and the cells under it, and draws
+one map per level and rail. A hot spot is cleared at its cause:
+
+* A concentration in the clock tree by moving root, branch and delay buffers within the
+  tree stage, never by changing the tree's structure. The tile's clock cells sit on the
+  nearest M5 strap pair with room in their row (``clock_on_straps.tcl``).
+* A gap in the feed in M7 to M9, which the top's signals barely use. The lane doubles its
+  M7 straps over every tile, as over the two western columns, since tiles 3 and 5 sit over
+  two bump columns and not three.
+* A concentration in logic by local straps or vias, each counted in M5 to M7 tracks over
+  its length.
 
 Synthesis and threshold voltage
 -------------------------------

@@ -66,10 +66,81 @@ floorplan-check: tile-place lane-place
 	$(PYTHON) scripts/check_floorplan.py --level both
 
 # CONTINUOUS INTEGRATION
+# The steps run in three groups side by side, one step at a time in each group, with
+# thread counts that keep the groups within the machine's 15 cores. Every step writes
+# its own log under build/ci, and the failing steps' logs are shown at the end.
+CI_LOGS = $(BUILD)/ci
+CI_FLOW_CORES = 8
+CI_SIGNOFF_CORES = 5
+CI_SHORT_CORES = 2
+CI_STEPS = lock mutants tile-place lane-place lane-early lane-synth model table-survivors fourstate \
+  gating eco-guard-check tile-early floorplan-check
+CI_STEP_TARGETS = $(addprefix ci-,$(CI_STEPS))
+CI_MAKE = $(MAKE) --no-print-directory
+.PHONY: ci-steps $(CI_STEP_TARGETS)
+
 test: ci
 
-ci: model lock mutants fourstate gating tile-place lane-place early floorplan-check eco-guard-check
+ci:
+	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
+	@start=$$(date +%s); status=0; \
+	$(CI_MAKE) -k -j 3 ci-steps || status=1; \
+	echo "ci: $$(( $$(date +%s) - start )) s"; \
+	for step in $(CI_STEPS); do cat $(CI_LOGS)/$$step.result 2>/dev/null || echo "$$step not run"; done; \
+	for step in $(CI_STEPS); do \
+	  if grep -q FAIL $(CI_LOGS)/$$step.result 2>/dev/null; then \
+	    echo "---- $$step: last 40 lines of $(CI_LOGS)/$$step.log"; tail -n 40 $(CI_LOGS)/$$step.log; \
+	  fi; \
+	done; \
+	exit $$status
 	signoff lock
+
+# SIGN-OFF GROUP
+ci-lock: CI_COMMAND = signoff lock
+ci-mutants: CI_COMMAND = signoff run signoff/kkr_lane.toml --only lock,design,bench,coverage,mutants \
+  -j $(CI_SIGNOFF_CORES)
+ci-mutants: ci-lock
+
+# FLOW GROUP
+ci-tile-place: CI_COMMAND = $(CI_MAKE) NUM_CORES=$(CI_FLOW_CORES) tile-place
+ci-lane-place: CI_COMMAND = $(CI_MAKE) NUM_CORES=$(CI_FLOW_CORES) lane-place
+ci-lane-early: CI_COMMAND = signoff run signoff/kkr_lane.toml --early $(LANE_PLACED) \
+  --out build/signoff/lane-early -j $(CI_FLOW_CORES)
+ci-lane-place: ci-tile-place ci-lane-synth
+ci-lane-early: ci-lane-place
+
+# SHORT GROUP
+# Synthesis of the lane is single-threaded and needs no tile views, so it goes first
+# here and is done long before the tile has been placed.
+ci-lane-synth: CI_COMMAND = $(CI_MAKE) NUM_CORES=$(CI_SHORT_CORES) lane-synth
+ci-model: CI_COMMAND = OPENBLAS_NUM_THREADS=$(CI_SHORT_CORES) $(CI_MAKE) model
+ci-table-survivors: CI_COMMAND = $(PYTHON) scripts/table_survivors.py
+ci-fourstate: CI_COMMAND = $(CI_MAKE) fourstate
+ci-gating: CI_COMMAND = THREADS=$(CI_SHORT_CORES) $(CI_MAKE) gating
+ci-eco-guard-check: CI_COMMAND = $(CI_MAKE) eco-guard-check
+ci-tile-early: CI_COMMAND = signoff run signoff/kkr_tile.toml --early $(TILE_PLACED) \
+  --out build/signoff/tile-early -j $(CI_SHORT_CORES)
+ci-floorplan-check: CI_COMMAND = $(CI_MAKE) floorplan-check
+ci-model: ci-lane-synth
+ci-table-survivors: ci-model
+ci-fourstate: ci-table-survivors
+ci-gating: ci-fourstate
+ci-eco-guard-check: ci-gating ci-tile-place
+ci-tile-early: ci-eco-guard-check
+ci-floorplan-check: ci-tile-early ci-lane-place
+
+ci-steps: $(CI_STEP_TARGETS)
+	@:
+
+# Each step's command runs without the parent's make flags. A sub-make would otherwise
+# take job slots from the other groups and build the ORFS goals of one recipe line
+# (do-yosys-canonicalize do-yosys do-1_synth) side by side.
+$(CI_STEP_TARGETS):
+	@mkdir -p $(CI_LOGS); step=$(@:ci-%=%); start=$$(date +%s); echo "ci: $$step started"; \
+	if ( unset MAKEFLAGS MFLAGS MAKELEVEL; $(CI_COMMAND) ) > $(CI_LOGS)/$$step.log 2>&1; then \
+	  result=pass; else result=FAIL; fi; \
+	echo "$$step $$result $$(( $$(date +%s) - start )) s" | tee $(CI_LOGS)/$$step.result; \
+	[ $$result = pass ]
 
 # FULL SIGN-OFF
 # Builds both levels to GDS, runs signoff on each and the project's own scripts, and

@@ -150,3 +150,36 @@ signoff:
 
 clean:
 	rm -rf $(BUILD)/signoff $(BUILD)/flow
+
+# HAND-OFF
+# The virus run's port vectors, dumped beside the sign-off bench (tb/kkr_vector_top.sv) and
+# checked against its report and against the activity that the lane's sign-off used.
+VIRUS_VECTORS ?= $(BUILD)/tb/virus
+VECTOR_RTL = rtl/kkr_pkg.sv rtl/kkr_tables_pkg.sv $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+.PHONY: virus-vectors handoff
+virus-vectors:
+	rm -rf $(VIRUS_VECTORS)
+	mkdir -p $(VIRUS_VECTORS)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	  > $(VIRUS_VECTORS)/asap7_seq_lvt.v
+	timeout 900 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module kkr_vector_top --Mdir $(VIRUS_VECTORS)/obj -o vectors -j $(THREADS) \
+	  $(VIRUS_VECTORS)/asap7_seq_lvt.v $(VECTOR_RTL) tb/kkr_lane_tb.sv tb/kkr_vector_dump.sv tb/kkr_vector_top.sv \
+	  > $(VIRUS_VECTORS)/build.log 2>&1
+	timeout 600 $(VIRUS_VECTORS)/obj/vectors +verilator+seed+1 +test=virus +period_ns=0.8888 \
+	  +vectors=$(VIRUS_VECTORS)/virus > $(VIRUS_VECTORS)/run.log 2>&1
+	$(PYTHON) scripts/handoff.py vectors --folder $(VIRUS_VECTORS) \
+	  --activity $(BUILD)/signoff/lane/activity/activity.tcl --report $(BUILD)/signoff/lane/report.json
+
+# Copies the finished levels' views and reports out of BUILD with a manifest, and builds
+# nothing. The lane's stamps match this checkout only with LANE_TILE_VIEWS=views, as in
+# make signoff.
+HANDOFF ?= $(BUILD)/handoff
+HANDOFF_RUN ?=
+handoff:
+	$(PYTHON) scripts/handoff.py collect --build $(BUILD) --vectors $(VIRUS_VECTORS) --out $(HANDOFF) \
+	  --run '$(HANDOFF_RUN)' \
+	  $(foreach stamp,$(TILE_SYNTH_STAMP) $(TILE_FLOORPLAN_STAMP) $(TILE_PLACE_STAMP) $(TILE_CTS_STAMP) \
+	    $(TILE_ROUTE_STAMP) $(TILE_FINAL_STAMP) $(TILE_FINAL_VIEWS_STAMP),--stamp tile=$(notdir $(stamp))) \
+	  $(foreach stamp,$(LANE_SYNTH_STAMP) $(LANE_FLOORPLAN_STAMP) $(LANE_PLACE_STAMP) $(LANE_CTS_STAMP) \
+	    $(LANE_ROUTE_STAMP) $(LANE_ECO_STAMP) $(LANE_FINAL_STAMP),--stamp lane=$(notdir $(stamp)))

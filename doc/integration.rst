@@ -1,0 +1,340 @@
+Sahiwal-KKR integration notes
+=============================
+
+The lane ``kkr_lane`` is one hardened block of 669.6 x 334.8 um in ASAP7. It holds eight
+placed instances of the hardened tile ``kkr_tile`` (123.12 um square, ``u_tile_0`` to
+``u_tile_7``) and the top's own cells, and it leaves a 133.92 um square at its south-west
+corner empty for the lane's receive PLL. The chip places the lane as one macro. The
+tiles are already placed, routed and powered inside it, and their views are delivered so
+that the lane's timing and power can be read down to the tile.
+
+These notes give what the chip needs to place, connect, time and power the lane. The
+ports, registers and handshake are specified in the interface specification, and the
+floorplan and clocking are derived in the plan. Figures are from signoff-6, the clean
+``make signoff`` of commit 73a68cb, unless another run is named. The design is not signed
+off: in signoff-6 both levels end SIGNOFF OPEN, the tile on mutants and the lane on levels
+(because the tile is open). Every other check of both sign-off runs passed.
+
+Hand-off
+--------
+
+``make handoff`` copies the finished views and reports out of a build folder into
+``$(BUILD)/handoff`` and writes ``manifest.txt``, which names the checkout (commit and
+whether the tree is dirty), the run, each file with its size and sha256, and the stage and
+step that made it. It builds nothing. It fails when an expected file is missing, when the
+step that made a file failed, and when a view differs from the one that sign-off read.
+The manifest also says which flow stages of the build were made from other inputs than
+the checkout's. For signoff-6 these are the lane's ECO and finish stages, because the ECO
+guard moved into a file of its own (``flow/scripts/eco_guard.tcl``) after 73a68cb, so a
+``make signoff`` of a later checkout rebuilds them.
+
+=================== =========================================================================
+folder              contents
+=================== =========================================================================
+``kkr_tile/`` and   routed database (6_final.odb), GDS, LEF abstract, netlist, netlist with
+                    supplies, Liberty per corner (slow, typical, fast), SPEF per corner (SS,
+                    TT, FF), SDC per mode and corner, scan chains, for each level
+``kkr_lane/``
+``timing/``         sign-off timing of each level per mode and corner (worst setup and hold
+                    paths, slew and capacitance, and ``sta.tsv`` with every endpoint's slack
+                    and every clock sink's arrival), each level's ``report.json``, and flat
+                    timing across both levels per mode and corner
+``ir/``             voltage tables per rail and level, the maps drawn from them, and the table
+                    of every tile placement
+``activity/``       the virus activity that each level's power and IR analysis used
+``power/``          every bench run ranked by power, per level
+``vectors/``        the virus run's port vectors (see Virus stimulus)
+=================== =========================================================================
+
+The SPEF of the three corners is one extraction, because one set of RC rules serves the
+slow and the fast corner. The Liberty views were written against the flow's constraints,
+in which ``scan_en`` is free, so there is no view of shift mode alone.
+
+Placement and pins
+------------------
+
+The lane is placed in its own orientation (R0), since its pin edges follow the data flow:
+samples from the ADC deserializer on the west, field to the dispersion compensator on the
+east, the register port on the north. Every signal pin is 0.4 um deep at the edge.
+
+========= ======== ========================== =================================================
+edge      layer    span (um)                  pins
+========= ======== ========================== =================================================
+west      M4, M6   y 139.02 to 206.60         ``smp_valid``, ``smp_data[383:0]``, alternating
+                                              layers, above the keep-out and below the top row
+east      M4, M6   y 128.22 to 329.68         ``fld_valid``, then ``fld_i[m]`` (M6) and
+                                              ``fld_q[m]`` (M4) side by side for each sample
+north     M5       x 7.93 to 125.20           ``scan_en``, ``scan_in[k]`` and ``scan_out[k]``
+                                              side by side
+north     M5       x 538.86 to 663.23         ``mgmt_clk``, ``mgmt_rst_n``, ``core_rst_n``,
+                                              ``reg_req``, ``reg_we``, ``reg_addr``,
+                                              ``reg_wdata``, ``reg_ack``, ``reg_rdata``
+south     M5       x 136.04                   ``core_clk``, just east of the keep-out
+========= ======== ========================== =================================================
+
+The lane routes signals on M2 to M7. M8 and M9 carry only the grid, and the supplies
+enter on M9 from the bumps (see Supply and IR drop). The chip routes nothing over the
+lane.
+
+The LEF obstructs every layer over the lane's outline but the keep-out, which stays open
+for the PLL (``make lane-views`` carves it out and fails if any pin or obstruction shape
+lies inside). The LEF of signoff-6 was written before that step and obstructs the whole
+669.6 x 334.8 um rectangle.
+
+Tile abstract
+~~~~~~~~~~~~~
+
+The tile's LEF is needed only to read the lane's database and timing down to the tiles.
+The tile routes on M2 to M6, and all its signal pins sit on its north edge on M5 in its
+own frame. VDD and VSS are 23 M6 straps each.
+
+=========================================================== ===== ==================
+pins                                                        bits  x span (um)
+=========================================================== ===== ==================
+halo_past                                                   110   3.37 to 29.53
+smp_valid                                                   1     29.77
+smp_data                                                    48    30.01 to 41.29
+log_data                                                    60    41.53 to 55.69
+cfg_amp                                                     15    55.93 to 59.29
+cfg_lsb, core_rst_n, scan_en, scan_in, core_clk, scan_out   19    59.53 to 64.09
+stat_sat, fld_valid, fld_i, fld_q                           122   64.33 to 93.37
+halo_next                                                   110   93.61 to 119.77
+=========================================================== ===== ==================
+
+The top row is placed MX and the bottom row MY, so that every tile's pins face the spine
+channel between the rows:
+
+========== ================== ======
+instance   origin (um)        orient
+========== ================== ======
+u_tile_0   (5.184, 206.550)   MX
+u_tile_1   (138.240, 206.550) MX
+u_tile_2   (271.296, 206.550) MX
+u_tile_3   (404.352, 206.550) MX
+u_tile_4   (537.432, 5.130)   MY
+u_tile_5   (404.376, 5.130)   MY
+u_tile_6   (271.320, 5.130)   MY
+u_tile_7   (138.264, 5.130)   MY
+========== ================== ======
+
+Clocks and resets
+-----------------
+
+============ ========= ================================================================
+clock        period    use
+============ ========= ================================================================
+core_clk     888.8 ps  samples, field, tiles and the register file; 10 ns in shift mode
+mgmt_clk     10 ns     port side of the register handshake and scan chain 9
+============ ========= ================================================================
+
+The two clocks are asynchronous, and every path between them goes through a synchronizer
+bounded by one core period in the SDC. Setup uncertainty is 27 ps and hold 8 ps, with 5%
+OCV derates on cells and nets.
+
+The lane's own tree takes ``core_clk`` from the south pin up the gap beside the keep-out
+into the channel. The mean clock arrival at the lane's port registers, which is the
+lane's insertion delay as the chip sees it, was 706.5 ps at SS, 547.0 ps at TT and
+457.4 ps at FF (signoff-6, lane sign-off). The same figure for ``mgmt_clk`` was 51.8 ps at
+SS. Across both levels, the clock arrival at every register of the lane spread over
+671.7 to 759.1 ps at SS (skew 87.4 ps), 515.5 to 590.6 ps at TT (75.1 ps) and 427.9 to
+497.1 ps at FF (69.2 ps), against the 100 ps limit (signoff-6, flat timing). The port
+budgets below count from that mean arrival, so the chip's tree must deliver the launching
+and capturing registers of the neighbouring blocks with the lane's insertion delay at each
+corner, or the difference comes out of the budgets.
+
+Resets
+~~~~~~
+
+Both resets are active low, asynchronous at the pin, and synchronized inside by two flops
+of their own clock. The SDC bounds each reset pin to its first synchronizer stage by one
+core period (888.8 ps) and has no hold check on it. In signoff-6 ``core_rst_n`` kept at
+least 429.4 ps of that bound and ``mgmt_rst_n`` 593.9 ps, at SS.
+
+The count of dropped cycles after a core reset is exact only when ``core_rst_n`` rises
+with setup and hold to ``core_clk`` at the pin. With R the first core edge at which the
+pin is sampled high, the first sample cycle that can be accepted is the one offered at
+edge R+2. The chip should therefore release ``core_rst_n`` from a flop on ``core_clk``
+and time that path itself, with setup and hold at the lane's pin against the lane's
+insertion delay above, because the lane's own sign-off does not check hold on this pin.
+A release without that timing moves the first accepted cycle by one. Both resets must be
+asserted at power-up with both clocks running, as the interface specification states
+under Resets.
+
+Port budgets
+------------
+
+Each budget is the share of the period that lies outside the lane, counted from the mean
+clock arrival at the lane's registers (a reference pin at that register). Every input is
+driven by a BUFx4_ASAP7_75t_L and every output is loaded with 5 fF. The chip must meet
+these budgets with its own launch and capture.
+
+====================================================== ========== ======= ================ ============
+ports                                                  clock      outside setup slack      hold slack
+====================================================== ========== ======= ================ ============
+``smp_valid``, ``smp_data``                            core_clk   360 ps  55.4 ps (SS)     8.0 ps (FF)
+``fld_valid``, ``fld_i``, ``fld_q``                    core_clk   400 ps  187.6 ps (SS)    31.3 ps (FF)
+``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``   mgmt_clk   5 ns    4,699.2 ps (SS)  10.4 ps (FF)
+``reg_ack``, ``reg_rdata``                             mgmt_clk   5 ns    4,769.7 ps (SS)  66.0 ps (FF)
+``scan_en``, ``scan_in``, ``scan_out``                 core_clk   250 ps  83.0 ps (SS)     60.6 ps (FF)
+``core_rst_n``, ``mgmt_rst_n``                         own clock  250 ps  see Resets       not timed
+====================================================== ========== ======= ================ ============
+
+The minimum delay outside is 0 for every port, and the slacks are the worst of
+signoff-6's lane sign-off over all corners in func mode. Chain 9 of the scan ports runs
+on ``mgmt_clk``.
+
+Every lane output comes straight from a flop. The sample hold slack of 8.0 ps at FF is the
+lane's smallest port margin, so a chip that adds clock skew between the deserializer and
+the lane at FF takes it from there first. Inside the lane, the tile budgets are 550 ps for
+the halo inputs (450 ps up to signoff-6), 250 ps for samples, configuration, reset, field
+and scan, and 300 ps for ``log_data``, with 10 fF loads. In signoff-6 they were met at every
+corner, with at least 40.6 ps of setup (``core_rst_n``, SS) and 9.3 ps of hold
+(``halo_next``, FF).
+
+Field bus while fld_valid is low
+--------------------------------
+
+What ``fld_i`` and ``fld_q`` show while ``fld_valid`` is low, from a core reset to the
+first valid output and between valid cycles, is specified in the interface specification,
+section Sample and field streams. The receiver must qualify the field bus with
+``fld_valid``.
+
+Supply and IR drop
+------------------
+
+Bumps sit on a 50 um grid of 13 columns and 7 rows, centred on the die (margins 34.80 um
+at the west and east edges and 17.40 um at the south and north), in a checkerboard of VDD
+and VSS. A bump whose 20 um pad would overlap the keep-out is left out, so the lane has 41
+VDD and 41 VSS bumps. Each bump feeds the M9 straps of its net under its pad, and the
+sign-off sources are the 158 VDD and 157 VSS points on those straps. The chip's bump map
+must put a bump of the same net over each of these places.
+
+The requirement is 3% of VDD per rail at 1.25 times the virus power, and since the drops
+of the two levels add, it is shared out between them. At the virus power itself the tile
+may drop 0.6% (fed at its M6 pins) and the top 1.8% (from the bumps to the tile pins and
+the top's own cells), which gives 3% at 1.25 times. The static analysis ran at the TT
+supply of 0.70 V with ideal supplies at the sources, so the package and the chip grid up
+to the bumps are not in these figures and must fit in the chip's own budget. The analysis
+was not run at the SS supply. Note that the worst sum at 1.25 times the virus power,
+16.92 mV (VDD at ``u_tile_3``), is also below 3% of 0.63 V (18.9 mV), but the current at
+SS differs from the TT current that produced it.
+
+============================== ================= ================= ====================
+level                          VDD               VSS               limit
+============================== ================= ================= ====================
+tile, at virus power           0.458% (3.21 mV)  0.376% (2.63 mV)  0.6%
+top, at virus power            1.475% (10.3 mV)  1.540% (10.8 mV)  1.8%
+tile plus top, worst placement 2.417% (u_tile_3) 2.395% (u_tile_3) 3% at 1.25 x virus
+top cells alone, 1.25 x virus  1.310%            1.238%            3%
+============================== ================= ================= ====================
+
+All figures are from signoff-6. The last two rows come from ``scripts/ir_placements.py``,
+which adds the tile's worst drop to the top's worst drop at that tile's pins for each of
+the eight placements, so they are bounds rather than the drop at one point. The hand-off
+holds the maps of the tile and the lane per rail, the table of every placement, and a map
+and voltage table of each placement and rail (the tile's own drop moved into the lane, plus
+the top's drop at that tile's pins).
+
+Power
+-----
+
+Power comes from sign-off's power analysis on the final netlist at TT with extracted
+parasitics, with the activity of the bench's virus run, and every bench run is ranked
+against it by ``scripts/virus_rank.py`` (signoff-6).
+
+============================== ========== ========== ==========
+run                            tile       top cells  lane
+============================== ========== ========== ==========
+virus                          39.47 mW   43.45 mW   359.2 mW
+sustained workload             37.67 mW   39.35 mW   340.7 mW
+============================== ========== ========== ==========
+
+The lane's virus figure is sign-off's, with each tile counted at its own virus run. The
+workload figure of the lane is the sum of eight tiles and the top cells at their workload
+power. At 0.70 V the virus draws about 513 mA, and 1.25 times that power is 449 mW. The
+clock tree takes 5.78 mW of each tile and 6.99 mW of the top's cells, and leakage is below
+0.1 mW at each level.
+
+Keep-out
+--------
+
+The keep-out is the 133.92 um square at the lane's south-west corner (8.0% of the die),
+reserved for the receive PLL. The lane's floorplan blocks it for placement and obstructs
+every routing layer in it, the grid included, and its bump map leaves out every bump whose
+pad would overlap it. The chip must keep the same rules there: no standard cells, no
+routing on any layer and no digital bumps. ``core_clk`` enters at 136.04 um on the south
+edge, 2.1 um east of the keep-out, beside the PLL.
+
+Scan
+----
+
+The lane has ten chains of scan flops (SDFH), shifted with ``scan_en`` high and both
+clocks at 10 ns. ``scan_en`` is also the clock gates' test enable. In functional use it
+must be held low, because sign-off times func mode with ``scan_en`` at 0.
+
+====== ========= ================ ============================================================
+chain  clock     flops            contents
+====== ========= ================ ============================================================
+0 to 7 core_clk  4,536 or 4,544   chain k of tiles 0 to 7 in ring order
+8      core_clk  4,112            the top's own core flops
+9      mgmt_clk  47               the management flops
+====== ========= ================ ============================================================
+
+Chains 0, 2 and 5 hold 4,536 flops and the others 4,544, since the tile's chains hold 567
+or 568. Note that ``scan_out[9]`` carries the inverse of the data shifted into
+``scan_in[9]``, because chain 9 passes an odd number of inverters. A shift simulation of the
+routed netlists moved data through every chain in order (signoff-6: tile 8 of 8 chains,
+lane 10 of 10, 4,644 shift cycles). The chain order is in ``scan_chains.txt`` of each
+level.
+
+Virus stimulus
+--------------
+
+``make virus-vectors`` runs the sign-off bench (``+test=virus``) on the RTL beside a
+dumper that samples the bench's pins of the lane, and writes three files.
+
+=================== =========================================================================
+file                contents, one line per
+=================== =========================================================================
+virus_core.vec      rising ``core_clk`` edge: cycle, time in ps, ``core_rst_n``,
+                    ``smp_valid``, ``smp_data``, and ``fld_valid``, ``fld_i``, ``fld_q`` as
+                    they stand just before the edge (buses in hex)
+virus_mgmt.vec      rising ``mgmt_clk`` edge: cycle, time, ``mgmt_rst_n``, ``reg_req``,
+                    ``reg_we``, ``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_rdata``
+virus_writes.txt    register write, at the first ``mgmt_clk`` edge that samples its request,
+                    with the core cycle at that time
+=================== =========================================================================
+
+The run has 2,020 core cycles, 1,600 of them valid, and 14 register writes: ``RATIO`` and
+``AVG_SHIFT`` before the stream, then 12 writes of ``CONTROL`` that toggle its ``LSB`` bit
+about every 135 core cycles. Every sample is full-scale random data, with seven in eight bits inverted from
+one cycle to the next. The check that follows the run found the number of valid cycles
+equal to the bench's 1,600 compared field cycles, the first valid output 22 cycles after
+the first valid input, every valid cycle equal to the bench's generator, and every one of
+the 1,349 port bits toggling exactly as often as in the activity file that the lane's
+sign-off used for power and IR. The hand-off holds that activity file for each level.
+
+What was not checked
+--------------------
+
+* LVS traces the GDS's metal and vias to the cells' pins, supplies included, with no
+  device extracted, since the kit has no LVS deck. At the lane level the tiles are traced
+  to their pins and not checked inside.
+* DRC ran on sampled windows, 36 of the tile's 169 and 456 of the lane's 2,278.
+* DRC leaves unjudged the rule classes that stock blocks of the kit break too: 10,240
+  markers in 15 rules on the tile and 1,612,230 markers in 19 rules on the lane, in the
+  via enclosure rules V2.M3.AUX.2, V4.M5.AUX.2, V5.M6.AUX.2, V6.M7.AUX.2 and V7.M8.AUX.2,
+  the spacing rules M1.S.2, M1.S.4-5, M1.S.6, M4.S.3, M4.S.4, M4.S.5, M5.S.5, V0.S.1,
+  V1.S.4, LIG.S.4-5 and LIG.LISD.S.7, the width rule M5.W.2 and the gate rules GATE.S.1
+  and GATE.ACTIVE.S.4.
+* Power counts no glitches, because the activity comes from a simulation without cell
+  delays.
+* IR drop is static, with ideal supplies at the sources. Current density is not judged.
+* Equivalence was proved with ``scan_en`` at 0 only, and crossings were not searched in
+  shift mode.
+* The flat timing reports of signoff-6 come from the script of 73a68cb, which timed the
+  scan inputs' setup in func mode and reported -61.3 ps at SS on ``scan_in[0]`` into
+  ``u_tile_0``. That step passed because the script then judged only skew. The script of
+  52d5460 on, run on the same databases, cuts that setup outside shift mode and gives
+  +0.5 ps of setup and +0.6 ps of hold (the run records, signoff-6), and from 03e77a5 on
+  it fails on any negative setup or hold slack.

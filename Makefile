@@ -5,7 +5,7 @@ PYTHON ?= python3
 BUILD ?= build
 THREADS ?= 4
 
-.PHONY: all test ci model tables crosscheck lock bench mutants fourstate gating scan-shift scan-shift-lane early floorplan-check eco-guard-check signoff clean
+.PHONY: all test ci model tables crosscheck lock bench mutants mutant-traces fourstate gating scan-shift scan-shift-lane early floorplan-check eco-guard-check signoff clean
 
 all: test
 
@@ -34,6 +34,12 @@ mutants:
 
 fourstate:
 	bash scripts/run_fourstate.sh
+
+# Pin traces of the surviving mutants of the last lane mutants run, against the design
+# without a mutant. MUTANTS_DIR names another run's mutants folder.
+MUTANTS_DIR ?= $(BUILD)/signoff/kkr_lane/mutants
+mutant-traces:
+	$(PYTHON) scripts/mutant_traces.py $(MUTANTS_DIR) --out $(BUILD)/tb/mutant-traces --threads $(THREADS)
 
 gating:
 	bash scripts/run_gating_check.sh

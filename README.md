@@ -78,9 +78,13 @@ project's sign-off. Only its SIGNOFF PASS counts as signed off.
 
 runs the model's tests, `signoff lock`, the lane's bench, coverage and mutants
 (`signoff run signoff/kkr_lane.toml --only lock,design,bench,coverage,mutants`), the
-four-state Icarus run, the clock-gating check, both levels' flows through placement,
-`signoff run --early` on both placed levels, the floorplan and scan check of both
-levels, and the ECO guard check on the placed tile. `.ci/run` calls it with eight threads.
+table check of two mutant survivors (`scripts/table_survivors.py`), the four-state Icarus
+run, the clock-gating check, both levels' flows through placement, `signoff run --early`
+on both placed levels, the floorplan and scan check of both levels, and the ECO guard
+check on the placed tile. The steps run in three groups side by side (flow on 8 threads,
+sign-off on 5, the short checks on 2), each with its log and result in `build/ci/`, and
+the failing steps' log tails are printed at the end. `.ci/run` calls it. A clean clone
+passed in 1,050 s (`runs/runs.rst`, CI side by side).
 
 ## Back end and sign-off
 
@@ -110,8 +114,21 @@ run on the same databases afterwards, passes (`runs/runs.rst`). The stages can a
 (each gate's branch, each hierarchy level), the port registers against the mean arrival
 and the tile clock pins, on the tree stage's database (`LANE_CLOCK_ODB` names another).
 
-The hand-off views are the results of those stages: GDS, LEF, Liberty for each corner,
-netlist, SPEF and SDC in `build/flow/tile/` and `build/flow/lane/`.
+## Hand-off
+
+    make handoff
+    make virus-vectors
+
+`make handoff` copies from a finished `make signoff` build, without running the flow,
+both levels' routed databases, GDS, LEF, netlists, SPEF and Liberty per corner, SDC per
+mode and corner, the timing reports of every mode and corner at both levels and flat, the
+IR tables and maps of each level and each tile placement, the virus activity and the
+virus ranking into `build/handoff/`, with `manifest.txt` (commit, run, stage, size and
+sha256 of every file). It fails when a file is missing, when the step that made it failed,
+or when a view differs from the one sign-off read. `make virus-vectors` writes the virus
+run's port vectors and register writes from the bench's own generator and checks them
+against the bench's counts and the activity that the lane's sign-off used. The
+integration notes are `doc/integration.rst`.
 
 Between the lane's routing and its finish, `make lane-eco` edits the routed database
 without moving a cell or a wire (`flow/scripts/lane_eco.tcl`, report in

@@ -70,9 +70,16 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   set bottom [$box yMin]
   set width [expr {[$box xMax] - [$box xMin]}]
   set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+  # Buffers that the balance has just inserted are not legalized yet, so they take the
+  # nearest row.
   if {![dict exists $rows $bottom]} {
-    incr stayed
-    continue
+    set nearest ""
+    foreach row_bottom [dict keys $rows] {
+      if {$nearest eq "" || abs($row_bottom - $bottom) < abs($nearest - $bottom)} {
+        set nearest $row_bottom
+      }
+    }
+    set bottom $nearest
   }
   lassign [dict get $rows $bottom] row_start row_end step
   set spans [expr {[dict exists $taken $bottom] ? [dict get $taken $bottom] : {}}]

@@ -220,6 +220,7 @@ def find_hot_spots(x, y, drop, die, window):
     area = float(np.count_nonzero(counts)) * half * half
     return {"mean": level_mean, "threshold": FACTOR * level_mean, "windows": int(judged.sum()),
             "hot_windows": int(hot.sum()), "area": area, "least": least,
+            "grid": {"means": means, "judged": judged, "half": half, "origin": (die[0], die[1])},
             "spots": sorted(found, key=lambda spot: -spot["peak"])}
 
 
@@ -385,6 +386,58 @@ def analyse(level, rail, die, power, power_mw, exclude, keepouts, tiles, sources
     return result, spots
 
 
+SPOT_LINE = re.compile(r"^  (tile|lane) (VDD|VSS) (\d+): \((-?[\d.]+), (-?[\d.]+)\) to \((-?[\d.]+), (-?[\d.]+)\) um")
+THRESHOLD_LINE = re.compile(r"^  mean drop ([\d.]+) mV, threshold ([\d.]+) mV")
+LEVEL_LINE = re.compile(r"^(tile|lane) (VDD|VSS) \(")
+
+
+def read_before(path):
+    """Hot spots and thresholds of an earlier report of this script."""
+    spots = []
+    thresholds = {}
+    current = None
+    with open(path) as handle:
+        for line in handle:
+            match = LEVEL_LINE.match(line)
+            if match:
+                current = (match.group(1), match.group(2))
+            match = THRESHOLD_LINE.match(line)
+            if match and current:
+                thresholds[current] = float(match.group(2))
+            match = SPOT_LINE.match(line)
+            if match:
+                spots.append((match.group(1), match.group(2), int(match.group(3)),
+                              tuple(float(value) for value in match.group(4, 5, 6, 7))))
+    if not spots or len(thresholds) != 4:
+        raise InputError(f"{path}: no hot spots or not four level thresholds read")
+    return spots, thresholds
+
+
+def judge_before(before, thresholds, results):
+    """Each earlier hot spot against the windows over its box now."""
+    lines = ["hot spots of the earlier report, judged again (worst window over each box now)"]
+    left = 0
+    for level, rail, number, box in before:
+        result = results[(level, rail)]
+        grid = result["grid"]
+        half = grid["half"]
+        x0, y0 = grid["origin"]
+        first_i = max(0, int((box[0] - x0) // half) - 1)
+        last_i = min(grid["means"].shape[0] - 1, int((box[2] - x0) // half))
+        first_j = max(0, int((box[1] - y0) // half) - 1)
+        last_j = min(grid["means"].shape[1] - 1, int((box[3] - y0) // half))
+        means = grid["means"][first_i:last_i + 1, first_j:last_j + 1]
+        judged = grid["judged"][first_i:last_i + 1, first_j:last_j + 1]
+        worst = float(means[judged].max()) if judged.any() else 0.0
+        hot = worst > result["threshold"]
+        left += hot
+        lines.append(f"  {level} {rail} {number}: worst window {worst:.3f} mV, {worst / result['mean']:.2f} x the "
+                     f"mean now, {worst / thresholds[(level, rail)] * FACTOR:.2f} x the earlier mean: "
+                     f"{'still hot' if hot else 'cleared'}")
+    lines.append(f"  {len(before) - left} of {len(before)} earlier hot spots cleared")
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser(description="IR hot spots per level and rail, with what lies under them.")
     parser.add_argument("--tile", default=os.path.join(ROOT, "build/signoff/tile"), help="the tile's signoff out folder")
@@ -395,6 +448,7 @@ def main():
     parser.add_argument("--tile-run", help="run name for the tile in titles (default: folder name)")
     parser.add_argument("--lane-run", help="run name for the lane in titles (default: folder name)")
     parser.add_argument("--check", action="store_true", help="exit 1 while any hot spot is left")
+    parser.add_argument("--before", help="an earlier hot_spots.txt whose hot spots are judged again")
     args = parser.parse_args()
     runs = {"tile": args.tile_run or os.path.basename(os.path.normpath(args.tile)),
             "lane": args.lane_run or os.path.basename(os.path.normpath(args.lane))}
@@ -415,6 +469,7 @@ def main():
                     raise InputError(f"{data['folder']}/power/instances.tsv: {len(missing)} instances of "
                                      f"{rail}.voltage.csv missing, such as {missing[0]}")
         sources = read_sources(args.sources)
+        before = read_before(args.before) if args.before else None
         pitches = {}
         for level, folder in (("tile", args.tile), ("lane", args.lane)):
             def_path = os.path.join(folder, "layout", "final.def")
@@ -437,6 +492,7 @@ def main():
              f"({runs['lane']}, own cells, tiles left out), feed points: {os.path.relpath(args.sources)}", ""]
     tile_spots = {}
     counts = {}
+    results = {}
     maps = []
     for level in ("tile", "lane"):
         data, die, exclude, level_keepouts, level_tiles, level_sources = setup[level]
@@ -447,6 +503,7 @@ def main():
             lines += level_lines(level, runs[level], rail, supply, result, pitches[level], spots)
             lines.append("")
             counts[(level, rail)] = len(spots)
+            results[(level, rail)] = result
             if level == "tile":
                 tile_spots[rail] = spots
             path = os.path.join(args.out, f"{level}_{rail}.png")
@@ -455,6 +512,9 @@ def main():
 
     lines += placement_lines(tile_spots, tiles, tile_die, supply)
     lines.append("")
+    if before:
+        lines += judge_before(*before, results)
+        lines.append("")
     for path in maps:
         lines.append(f"map: {os.path.relpath(path)} ({os.path.getsize(path) / 1000:.1f} kB)")
     total = sum(counts.values())

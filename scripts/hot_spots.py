@@ -449,19 +449,28 @@ def main():
     parser.add_argument("--lane-run", help="run name for the lane in titles (default: folder name)")
     parser.add_argument("--check", action="store_true", help="exit 1 while any hot spot is left")
     parser.add_argument("--before", help="an earlier hot_spots.txt whose hot spots are judged again")
+    parser.add_argument("--tile-only", action="store_true",
+                        help="the tile alone, for a tile built without its lane; no placement sums")
     args = parser.parse_args()
     runs = {"tile": args.tile_run or os.path.basename(os.path.normpath(args.tile)),
             "lane": args.lane_run or os.path.basename(os.path.normpath(args.lane))}
 
     try:
         tile_level = placements.read_level(args.tile)
-        lane_level = placements.read_level(args.lane)
         supply = placements.vdd_supply(tile_level)
-        tile_die, lane_die, tiles, keepouts = placements.tile_placements(args, tile_level, lane_level)
-        tile_names = {tile["name"] for tile in tiles}
-        power = {"tile": read_power(args.tile, tile_level["report"]),
-                 "lane": read_power(args.lane, lane_level["report"], tile_names)}
-        for level, data in (("tile", tile_level), ("lane", lane_level)):
+        power = {"tile": read_power(args.tile, tile_level["report"])}
+        if args.tile_only:
+            levels = ("tile",)
+            lane_level = lane_die = None
+            tiles, keepouts, tile_names = [], [], set()
+            tile_die, _, _ = placements.read_def(os.path.join(args.tile, "layout", "final.def"))
+        else:
+            levels = ("tile", "lane")
+            lane_level = placements.read_level(args.lane)
+            tile_die, lane_die, tiles, keepouts = placements.tile_placements(args, tile_level, lane_level)
+            tile_names = {tile["name"] for tile in tiles}
+            power["lane"] = read_power(args.lane, lane_level["report"], tile_names)
+        for level, data in (("tile", tile_level), ("lane", lane_level))[:len(levels)]:
             for rail in RAILS:
                 missing = [name for name, _, _, _ in data["rails"][rail]["drops"]
                            if name.replace("\\", "") not in power[level]]
@@ -471,7 +480,7 @@ def main():
         sources = read_sources(args.sources)
         before = read_before(args.before) if args.before else None
         pitches = {}
-        for level, folder in (("tile", args.tile), ("lane", args.lane)):
+        for level, folder in (("tile", args.tile), ("lane", args.lane))[:len(levels)]:
             def_path = os.path.join(folder, "layout", "final.def")
             pitches[level] = [(layer, strap_pitch(def_path, "VDD", layer)) for layer in STRAP_LAYERS[level]]
     except (InputError, OSError) as error:
@@ -488,13 +497,15 @@ def main():
              f"unless marked",
              f"rule: mean cell drop over a window one strap pitch square, stepped by half a pitch, "
              f"above {FACTOR} x the level's mean cell drop on the rail",
-             f"tile: {os.path.relpath(args.tile)} ({runs['tile']}), lane: {os.path.relpath(args.lane)} "
-             f"({runs['lane']}, own cells, tiles left out), feed points: {os.path.relpath(args.sources)}", ""]
+             f"tile: {os.path.relpath(args.tile)} ({runs['tile']}), "
+             + ("no lane" if args.tile_only else
+                f"lane: {os.path.relpath(args.lane)} ({runs['lane']}, own cells, tiles left out), "
+                f"feed points: {os.path.relpath(args.sources)}"), ""]
     tile_spots = {}
     counts = {}
     results = {}
     maps = []
-    for level in ("tile", "lane"):
+    for level in levels:
         data, die, exclude, level_keepouts, level_tiles, level_sources = setup[level]
         power_mw = sum(watts for name, (_, watts) in power[level].items() if name not in exclude) * 1000.0
         for rail in RAILS:
@@ -510,10 +521,12 @@ def main():
             draw(level, rail, result, spots, supply, runs[level], path, level_tiles, level_keepouts)
             maps.append(path)
 
-    lines += placement_lines(tile_spots, tiles, tile_die, supply)
-    lines.append("")
+    if not args.tile_only:
+        lines += placement_lines(tile_spots, tiles, tile_die, supply)
+        lines.append("")
     if before:
-        lines += judge_before(*before, results)
+        spots, thresholds = before
+        lines += judge_before([spot for spot in spots if spot[0] in levels], thresholds, results)
         lines.append("")
     for path in maps:
         lines.append(f"map: {os.path.relpath(path)} ({os.path.getsize(path) / 1000:.1f} kB)")

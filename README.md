@@ -7,19 +7,29 @@ lane (`kkr_lane`) is eight identical hardened six-sample tiles (`kkr_tile`) arou
 level. The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, and the review of the plan is in `doc/design_review.rst`.
 
-The design is not signed off: both levels end SIGNOFF OPEN, each on one check. `make
-signoff` ran whole from a clean clone of 73a68cb in 14,059 s (signoff-6, `runs/runs.rst`),
-with the lane's ECO stage inside the build. Its tile (tile-7) passes every check of its
-sign-off run but mutants, whose item stays open under a `tool:` row in
-`signoff/pending`. Its lane (lane-20) passes every check of its sign-off run, setup and
-hold at every corner in both modes, drc, routing and lvs included, but levels, which is
-open because the tile's run is open. Flat timing across both levels passes at every
-corner in both modes with the script of this commit. Every open item stands in
-`signoff/pending` with its figure, and `runs/runs.rst` holds the runs.
+Both levels are signed off. `make signoff` ran from a clean clone of 6e2d0a8 with an
+empty build folder (signoff-7, `runs/runs.rst`): its tile (tile-8) ended SIGNOFF PASS, and
+its lane (lane-21) ended SIGNOFF PASS on the same databases in a second sign-off run, after
+the first was killed for memory at 1,072 s by IR trials running beside it. Every other step
+passed, flat timing across both levels included. The design of 6e2d0a8 is the design of
+signoff-6, and its figures repeat signoff-6's. The RTL has not changed since signoff-6:
+the mutants check passes now because the interface specification defines the field bus
+from a core reset to the first valid output, and the bench checks it there
+(`runs/mutants.rst`).
+
+The IR limit holds with margin, but the power-virus hot spots are not cleared yet. The
+plan defines them, `scripts/hot_spots.py` maps 51 in signoff-6, and the first fixes
+(clock cells on the tile's strap pairs, M7 doubled over the tiles, from a4f0605) took a
+third off the tile's worst drop with the tile still signed off (hs-1), but cleared 1 of its
+19 hot spots. The lane's M7, now doubled over the whole die, has been judged only by an IR
+trial and a global route of the placed lane (tiles 3 and 5 from 10.3 to 9.0 and 8.8 mV,
+no overflow, but more negative slack before the tree). 6e2d0a8 therefore remains the
+signed-off design, and release 1.0 waits for a `make signoff` of the fixed design.
+`signoff/pending` is empty.
 
 ![routed lane](runs/lane_routed.png)
 
-The picture shows the routed lane of lane-20 (signoff-6): the eight tiles in two
+The picture shows the routed lane of lane-20 (signoff-6, the same layout as lane-21): the eight tiles in two
 rows, the spine channel between them, the PLL keep-out at the south-west corner, and the register port
 and estimator in the north-east slot.
 
@@ -30,25 +40,26 @@ and estimator in the north-east slot.
 | throughput | 48 samples per cycle | 48 | bench, `test=workload` and `test=virus` |
 | latency | at most 28 cycles | 22 | bench, same runs |
 | testbench | all runs pass | 12 of 12 | `signoff run --only bench` |
-| coverage | 90% of lines and branches | pass, 100% of lines and branches | lane-20 and tile-7 sign-off runs |
-| mutants, lane | 26 of 30, 14 of 20 | pass, 29 of 30 and 15 of 20 (see `runs/mutants.rst`) | `signoff run --only mutants` on the RTL of this commit |
-| mutants, tile | 70% of the control draw | 50% (10 of 20), pending (`tool:`); 96.7% overall | tile-7 sign-off in signoff-6, as tile-3 to tile-6 |
+| coverage | 90% of lines and branches | pass, 100% of lines and branches | lane-21 and tile-8 sign-off runs |
+| mutants, lane | 26 of 30, 14 of 20 | pass, 29 of 30 and 19 of 20; survivors 28 and 105 answered in `runs/mutants.rst` | lane-21 sign-off in signoff-7 |
+| mutants, tile | 70% of the control draw | pass, 29 of 30 and 14 of 20 (10 of 20 up to signoff-6); seven survivors answered in `runs/mutants.rst` | tile-8 sign-off in signoff-7 |
 | four-state power-up | no control output unknown | pass | `scripts/run_fourstate.sh` |
 | clock gating rule | gates quiet when idle, open in reset | pass, 112 gates | `scripts/run_gating_check.sh` |
-| scan shift | every chain shifts in order | tile 8 of 8 chains; lane 10 of 10 chains through all eight tiles (4,777 s of Icarus) | `scripts/run_scan_shift.sh` in signoff-6, on lane-20 after the ECO stage |
+| scan shift | every chain shifts in order | tile 8 of 8 chains; lane 10 of 10 chains through all eight tiles (5,959 s of Icarus) | `scripts/run_scan_shift.sh` in signoff-7, on lane-21 after the ECO stage |
 | field accuracy | EVM at most -20 dB | -28.5 dB (N = 23) | model tests, `runs/model_accuracy.rst` |
-| tile size | about 26,000 cells | 58,787 at synthesis and 68,735 placed, at N = 23, the allowed length nearest the planned 26,000 cells; off its planned size with its sizing parameter set (`runs/runs.rst`, trial netlist) | tile-7 in signoff-6 |
-| placed cells, whole lane | about 220,000 | 576,565 (8 x 68,735 in the tiles, 26,685 at the top), 2.6 times the plan, for the tile's size above | flat timing on signoff-6's databases |
+| tile size | about 26,000 cells | 58,787 at synthesis and 68,735 placed, at N = 23, the allowed length nearest the planned 26,000 cells; off its planned size with its sizing parameter set (`runs/runs.rst`, trial netlist) | tile-8 in signoff-7 |
+| placed cells, whole lane | about 220,000 | 576,565 (8 x 68,735 in the tiles, 26,685 at the top), 2.6 times the plan, for the tile's size above | flat timing on signoff-7's databases |
 | top own cells | about 12,000 | 8,394 in a unit synthesis | `runs/runs.rst` |
-| tile setup and hold | met at every corner, both modes | setup +14.2 ps at SS (func), hold +8.4 ps at FF; 30 of 30 slack items pass | tile-7 sign-off in signoff-6 |
-| tile utilization | 58% | 59.2% at 123.12 um | tile-7 sign-off in signoff-6 |
-| lane setup and hold | met at every corner, both modes | pass: setup +0.5 ps at SS (func), hold +0.6 ps at FF, +0.7 ps at SS, +1.2 ps at TT; 30 of 30 slack items pass | lane-20 sign-off in signoff-6 |
-| skew across both levels | at most 100 ps | 87.4 ps at SS, 75.1 ps at TT, 69.2 ps at FF, pass; setup and hold pass in both modes at every corner (+0.5 ps setup at SS func, +0.6 ps hold at FF func), with SI setup cut outside shift mode where SE is proven 0 | `scripts/flat_timing.sh` of 52d5460 on signoff-6's databases |
-| port-register skew, lane | within 44 ps of the mean | pass, at most 27.0 ps (FF); clock slew 55.4 ps at TT against 60 | lane-20 sign-off in signoff-6 |
-| SLVT share | at most 25% per level | tile 4.23%, lane 3.60% | `make vt-share` in signoff-6 |
-| static IR, tile plus top | at most 3% per rail at 1.25 x virus | worst 2.42% (VDD, u_tile_3), 2.40% (VSS, u_tile_3); tile alone 0.46% and 0.38%, lane's own grid 1.48% and 1.54% at virus power | `scripts/ir_placements.py` in signoff-6 |
-| virus power | more than every other bench run | tile 39.47 mW (+4.8% over the workload), lane cells 43.45 mW (+10.4%) | `scripts/virus_rank.py` in signoff-6 |
-| lane power, virus | | 359.2 mW, of which 315.8 mW in the tiles | lane-20 sign-off and `scripts/virus_rank.py` in signoff-6 |
+| tile setup and hold | met at every corner, both modes | setup +14.2 ps at SS (func), hold +8.4 ps at FF; 30 of 30 slack items pass | tile-8 sign-off in signoff-7 |
+| tile utilization | 58% | 59.2% at 123.12 um | tile-8 sign-off in signoff-7 |
+| lane setup and hold | met at every corner, both modes | pass: setup +0.5 ps at SS (func), hold +0.6 ps at FF, +0.7 ps at SS, +1.2 ps at TT; 30 of 30 slack items pass | lane-21 sign-off in signoff-7 |
+| skew across both levels | at most 100 ps | 87.4 ps at SS, 75.1 ps at TT, 69.2 ps at FF, pass; setup and hold pass in both modes at every corner (+0.5 ps setup at SS func, +0.6 ps hold at FF func), with SI setup cut outside shift mode where SE is proven 0 | `scripts/flat_timing.sh` in signoff-7, judged again for slack by the script of 03e77a5 |
+| port-register skew, lane | within 44 ps of the mean | pass, at most 27.0 ps (FF); clock slew 55.4 ps at TT against 60 | lane-21 sign-off in signoff-7 |
+| SLVT share | at most 25% per level | tile 4.23%, lane 3.60% | `make vt-share` in signoff-7 |
+| static IR, tile plus top | at most 3% per rail at 1.25 x virus | worst 2.42% (VDD, u_tile_3), 2.40% (VSS, u_tile_3); tile alone 0.46% and 0.38%, lane's own grid 1.48% and 1.54% at virus power | `scripts/ir_placements.py` in signoff-7 |
+| virus power | more than every other bench run | tile 39.47 mW (+4.8% over the workload), lane cells 43.45 mW (+10.4%) | `scripts/virus_rank.py` in signoff-7 |
+| lane power, virus | | 359.2 mW, of which 315.8 mW in the tiles | lane-21 sign-off and `scripts/virus_rank.py` in signoff-7 |
+| IR hot spots | cleared in the grid and clock tree | not cleared: 51 by the plan's rule in signoff-6; with the clock cells on strap pairs the tile's worst drop fell from 3.207 to 2.108 mV (VDD) and 2.633 to 1.923 mV (VSS), tile still signed off, but 18 of its 19 hot spots stand; the lane's doubled M7 is judged only by an IR trial and a global route of the placed lane | hs-1, `runs/hot_spots/` |
 | die | 2:1 with a keep-out of about 8% | 669.6 x 334.8 um, 133.9 um keep-out (8.0%) | lane floorplan |
 
 ## RTL freeze
@@ -95,14 +106,15 @@ the lane to GDS against them and writes its views, then runs `signoff run` on bo
 and the project's own scripts side by side, and ends with one table of results
 (`scripts/signoff_all.sh`, logs and `summary.txt` in `build/signoff-all/`). Each level's
 sign-off run and scripts start as soon as that level is built, and the steps of a level
-that failed to build are not run. Signoff-6, from a clean clone of 73a68cb with an
-empty build folder, took 14,059 s on this machine (15 cores): the tile's build 2,838 s on
-13 threads, the lane's 6,440 s on 8 beside the tile's sign-off and virus ranking (route
-4,650 s, ECO stage 114 s, finish 678 s), then the lane's sign-off (2,122 s), flat timing
-and the lane's scan shift (4,777 s of Icarus, the last to end). Every step passed, and
-both sign-off runs ended SIGNOFF OPEN (`runs/signoff-6_summary.txt`). Its flat-timing step
-ran the script of 73a68cb, which timed SI setup in func mode; the script of this commit,
-run on the same databases afterwards, passes (`runs/runs.rst`). The stages can also be run one by one:
+that failed to build are not run. Signoff-7, from a clean clone of 6e2d0a8 with an
+empty build folder, took 16,321 s on this machine (15 cores), with other runs beside it:
+the tile's build 3,314 s on 13 threads, the lane's 7,040 s on 8 beside the tile's sign-off
+and virus ranking, then the lane's sign-off, flat timing and the lane's scan shift (5,959 s
+of Icarus, the last to end). The tile's sign-off ended SIGNOFF PASS. The lane's was killed
+for memory at 1,072 s, while IR trials of 5.7 GB each ran beside it, and the same command
+on the make's databases then ended SIGNOFF PASS in 2,393 s. Every other step passed
+(`runs/signoff-7_summary.txt`). Signoff-6 (73a68cb) took 14,059 s with nothing else beside
+it. The stages can also be run one by one:
 
     make tile-final tile-views
     make lane-final lane-views LANE_TILE_VIEWS=views

@@ -11,9 +11,10 @@ that the lane's timing and power can be read down to the tile.
 These notes give what the chip needs to place, connect, time and power the lane. The
 ports, registers and handshake are specified in the interface specification, and the
 floorplan and clocking are derived in the plan. Figures are from signoff-6, the clean
-``make signoff`` of commit 73a68cb, unless another run is named. The design is not signed
-off: in signoff-6 both levels end SIGNOFF OPEN, the tile on mutants and the lane on levels
-(because the tile is open). Every other check of both sign-off runs passed.
+``make signoff`` of commit 73a68cb, unless another run is named. Signoff-7, the clean
+``make signoff`` of 6e2d0a8, built the same design and repeated those figures, and there
+both levels are signed off (SIGNOFF PASS). The hand-off of release 1.0 will come from a
+later build that also holds the IR hot-spot fixes, so its figures will differ.
 
 Hand-off
 --------

@@ -572,8 +572,12 @@ one map per level and rail. A hot spot is cleared at its cause:
   tree stage, never by changing the tree's structure. The tile's clock cells sit on the
   nearest M5 strap pair with room in their row (``clock_on_straps.tcl``).
 * A gap in the feed in M7 to M9, which the top's signals barely use. The lane doubles its
-  M7 straps over every tile, as over the two western columns, since tiles 3 and 5 sit over
-  two bump columns and not three.
+  M7 straps over the two western columns, where tiles 0 and 7 lose their nearest bumps to
+  the keep-out. Tiles 3 and 5 sit over two bump columns and not three, and two wider
+  patterns were tried for them. Doubled in each tile's own grid, the straps were cut at
+  the tile edges and the channel's top row was starved. Doubled over the whole die, the
+  M2-M7 stacks under the new straps left the detailed router more violations than it
+  could clear within the machine's memory (signoff-8). Their hot spots stay open.
 * A concentration in logic by local straps or vias, each counted in M5 to M7 tracks over
   its length.
 

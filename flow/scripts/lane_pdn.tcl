@@ -20,16 +20,19 @@ add_pdn_connect -grid lane -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid lane -layers {M7 M8}
 add_pdn_connect -grid lane -layers {M8 M9} -cut_pitch 0.114
 
-# DENSER M7
-# The M7 pattern is doubled over the whole die, filling the gaps of the pattern above. It
-# began over the two western columns, where tiles 0 and 7 lose their nearest bumps to the
-# keep-out. In signoff-6 tiles 3 and 5, which sit over two bump columns and not three, then
-# had the worst drop at their pins (10.3 mV VDD at virus power). In an IR trial on hs-1's
-# placed lane the doubled pattern over the whole die took that to 9.0 and 8.8 mV. Doubling
-# it only over the tiles, in the tiles' own grids, cut the lane's straps at the tile edges
-# and left the channel's top row 200 mV down. M8 stays as it is: at 1.6 um in 5.2 um it is
-# near the most that the 1 um spacing of wide M8 allows.
-add_pdn_stripe -grid lane -layer M7 -width 0.544 -spacing 0.48 -pitch 4.32 -offset 3.16
+# DENSER M7 BESIDE THE KEEP-OUT
+# Tiles 0 and 7 lose their nearest bumps to the keep-out, so the M7 pattern is doubled
+# over the two western columns, filling the gaps of the pattern above. M8 stays as it
+# is: at 1.6 um in 5.2 um it is near the most that the 1 um spacing of wide M8 allows.
+# Two wider patterns were tried against the drop at tiles 3 and 5, which sit over two
+# bump columns and not three. Doubled in each tile's own grid, the straps were cut at the
+# tile edges and the channel's top row fell 200 mV in an IR trial. Doubled over the whole
+# die (signoff-8), the detailed router began with 16,782 violations against 13,246, still
+# had 64 after eight passes, and was killed for memory at 49 GB; with this band it
+# peaked at 32 GB and ended with 5 (signoff-7).
+set band [expr {$::env(LANE_EDGE_MARGIN) + 2 * $::env(TILE_SIDE) + $::env(LANE_CHANNEL)}]
+add_pdn_stripe -grid lane -layer M7 -width 0.544 -spacing 0.48 -pitch 4.32 -offset 3.16 \
+  -number_of_straps [expr {int(ceil(($band - 3.16) / 4.32))}]
 
 # TILE PINS
 # The tiles' M6 straps are their supply pins. pdngen's default V6 arrays are too dense

@@ -162,6 +162,10 @@ foreach line [split $slews "\n"] {
   if {![regexp {^(\S+)/([^/\s]+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> inst_name pin]} continue
   set inst [$block findInst $inst_name]
   if {$inst eq "NULL"} {
+    # The timer prints bus brackets bare, and the database keeps them escaped.
+    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
     error "lane eco: slew report names $inst_name, which is not an instance"
   }
   set net [[$inst findITerm $pin] getNet]

@@ -17,15 +17,28 @@ the mutants check passes now because the interface specification defines the fie
 from a core reset to the first valid output, and the bench checks it there
 (`runs/mutants.rst`).
 
-The IR limit holds with margin, but the power-virus hot spots are not cleared yet. The
-plan defines them, `scripts/hot_spots.py` maps 51 in signoff-6, and the first fixes
-(clock cells on the tile's strap pairs, M7 doubled over the tiles, from a4f0605) took a
-third off the tile's worst drop with the tile still signed off (hs-1), but cleared 1 of its
-19 hot spots. The lane's M7, now doubled over the whole die, has been judged only by an IR
-trial and a global route of the placed lane (tiles 3 and 5 from 10.3 to 9.0 and 8.8 mV,
-no overflow, but more negative slack before the tree). 6e2d0a8 therefore remains the
-signed-off design, and release 1.0 waits for a `make signoff` of the fixed design.
-`signoff/pending` is empty.
+The IR limit holds with margin, but the power-virus hot spots are not cleared. The plan
+defines them, and `scripts/hot_spots.py` maps 51 in signoff-6. Moving the tile's clock
+cells onto its strap pairs took a third off the tile's worst drop (3.207 to 2.061 mV VDD,
+2.633 to 1.941 mV VSS), and no clock cell is a hot spot's peak any more, but 18 of the 19
+tile spots stand, since their window means follow the logic density (tile-9 in signoff-8,
+`runs/runs.rst`). Of the two wider M7 patterns tried for the lane, the tiles' own grids
+starved the channel in an IR trial, and the whole-die pattern ran the lane's detailed
+router out of memory (49 GB) in signoff-8. The lane's grid is therefore back to the
+western band.
+
+Release 1.0 is not tagged. Signoff-8, a clean `make signoff` of d7b2286, gave tile-9
+SIGNOFF PASS, also with `--release`, and stopped at the lane's router. The lane built
+again against tile-9 with the western band (lane-22, d935a3f, in the same build folder)
+ended SIGNOFF FAIL on two items: hold -2.3 ps at FF on one scan path, whose cells
+already have the slowest threshold, and slew on one configuration net (0.369 ns against
+0.32 ns) whose repair buffer is already on its fastest. Both need a buffer, which the ECO
+stage cannot add without the router. Setup passed (+2.0 ps at SS), and the worst IR sum fell
+from 2.417% to 2.217% of VDD (`runs/runs.rst`, lane-22). 6e2d0a8 (signoff-7) therefore remains the
+signed-off design, and the table below gives its figures.
+`signoff/pending` lists the misses of the current design (tile-9 and lane-22): the lane's
+hold and slew items, flat hold, and the hot spots of both levels, each with its best
+figure and cause.
 
 ![routed lane](runs/lane_routed.png)
 
@@ -59,7 +72,7 @@ and estimator in the north-east slot.
 | static IR, tile plus top | at most 3% per rail at 1.25 x virus | worst 2.42% (VDD, u_tile_3), 2.40% (VSS, u_tile_3); tile alone 0.46% and 0.38%, lane's own grid 1.48% and 1.54% at virus power | `scripts/ir_placements.py` in signoff-7 |
 | virus power | more than every other bench run | tile 39.47 mW (+4.8% over the workload), lane cells 43.45 mW (+10.4%) | `scripts/virus_rank.py` in signoff-7 |
 | lane power, virus | | 359.2 mW, of which 315.8 mW in the tiles | lane-21 sign-off and `scripts/virus_rank.py` in signoff-7 |
-| IR hot spots | cleared in the grid and clock tree | not cleared: 51 by the plan's rule in signoff-6; with the clock cells on strap pairs the tile's worst drop fell from 3.207 to 2.108 mV (VDD) and 2.633 to 1.923 mV (VSS), tile still signed off, but 18 of its 19 hot spots stand; the lane's doubled M7 is judged only by an IR trial and a global route of the placed lane | hs-1, `runs/hot_spots/` |
+| IR hot spots | cleared in the grid and clock tree | not cleared: 51 by the plan's rule in signoff-6 (tile 19, lane 32); with the clock cells on strap pairs the tile's worst drop fell from 3.207 to 2.061 mV (VDD) and 2.633 to 1.941 mV (VSS), tile signed off, but 18 of its 19 spots stand; the lane's wider M7 patterns failed (channel starved in an IR trial, router out of memory), so its 32 stand | tile-9 in signoff-8 and lane-22, `runs/hot_spots/` |
 | die | 2:1 with a keep-out of about 8% | 669.6 x 334.8 um, 133.9 um keep-out (8.0%) | lane floorplan |
 
 ## RTL freeze

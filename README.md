@@ -127,7 +127,9 @@ of Icarus, the last to end). The tile's sign-off ended SIGNOFF PASS. The lane's 
 for memory at 1,072 s, while IR trials of 5.7 GB each ran beside it, and the same command
 on the make's databases then ended SIGNOFF PASS in 2,393 s. Every other step passed
 (`runs/signoff-7_summary.txt`). Signoff-6 (73a68cb) took 14,059 s with nothing else beside
-it. The stages can also be run one by one:
+it. Signoff-8 (d7b2286, M7 doubled over the whole die) built and signed off the tile
+in 2,929 s and 1,922 s, and stopped when the lane's detailed router was killed for memory
+at 49 GB (`runs/signoff-8_summary.txt`). The stages can also be run one by one:
 
     make tile-final tile-views
     make lane-final lane-views LANE_TILE_VIEWS=views

@@ -43,8 +43,8 @@ mutant-traces:
 
 gating:
 	bash scripts/run_gating_check.sh
-
-# On the finished levels, so not part of CI. The lane's run takes about 90 minutes.
+# On the finished levels, so not part of CI. The lane's run takes about 5 minutes in Verilator.
+# On the finished levels, so not part of CI. The lane's run takes about 5 minutes in Verilator.
 LANE_FINAL_RESULTS = build/flow/lane/results/asap7/kkr_lane/base
 scan-shift:
 	bash scripts/run_scan_shift.sh

@@ -10,12 +10,14 @@ OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "H", "L", "CON", "SN"}
 BUFFER = re.compile(r"^(BUF|HB\d)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 PHYSICAL = re.compile(r"^(FILLER|TAPCELL|DECAP)")
+CLOCK_GATE = re.compile(r"^ICGx\w+_ASAP7_75t_(R|L|SL)$")
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*)\)\s*$", re.S)
 PIN = re.compile(r"\.(\w+)\(\s*(\{[^{}]*\}|\\\S+|[^\s()]*)\s*\)")
 TOKEN = re.compile(r"\\\S+|[^\s,{}]+")
 DECLARATION = re.compile(r"^\s*(input|output|inout)\s*(\[(\d+):(\d+)\])?\s*(\w+)\s*$")
 SIMPLE_NAME = re.compile(r"^[A-Za-z_][A-Za-z0-9_$]*$")
 MINIMUM_OVERLAP = 32
+VERILATOR_NOTE = re.compile(r"^- (\S+: Verilog \$finish|S i m u l a t i o n   R e p o r t|Verilator: )")
 
 
 def unescape(name):
@@ -176,7 +178,7 @@ def follow(index, entries, netlist, blocks):
 
 def structure(netlist_path, chains_path, top, blocks, through=None):
     netlist = read_netlist(netlist_path, top, blocks)
-    ports, cells, _ = netlist
+    ports, cells, drivers = netlist
     listing = read_listing(chains_path)
     for port in ("scan_in", "scan_out", "scan_en"):
         if port not in ports:
@@ -203,10 +205,18 @@ def structure(netlist_path, chains_path, top, blocks, through=None):
             clock = blocks.get(cells[passed_blocks[0]][0], {}).get("chains", {}).get(index, {}).get("clock")
         chains[index] = {"clock": clock, "flops": flops, "output_parity": output_parity, "issues": issues + found}
 
+    # Two-state simulation would let a scan enable driven by logic pass by chance, so
+    # every one must come straight from the scan_en port.
     issues = []
     for name, (cell, pins) in sorted(cells.items()):
         if "SI" in pins and "GCLK" not in pins and name not in listed:
             issues.append(f"scan flop {name} is on no listed chain")
+        enable = "SE" if "SE" in pins else "scan_en" if cell in blocks else None
+        if enable:
+            source, pin, inversions = trace(pins.get(enable, ""), ports, cells, drivers)
+            if (source, pin, inversions % 2) != ("scan_en", "port", 0):
+                polarity = ", inverted" if inversions % 2 else ""
+                issues.append(f"{name}.{enable} comes from {describe(source, pin)}{polarity}, not scan_en")
         for index in blocks.get(cell, {}).get("chains", {}):
             if (index, name) not in listed:
                 issues.append(f"chain {index} of {name} is on no listed chain")
@@ -245,16 +255,30 @@ def write(arguments):
             stimulus.write("".join(bits) + "\n")
 
     # CELLS WITHOUT A MODEL
+    # Yosys writes no model for a cell whose Liberty function is a statetable, which
+    # leaves out the clock gates, so their latch is written here.
     models = set(blocks)
     for model in arguments.models:
         models.update(re.findall(r"^\s*module\s+(\w+)", Path(model).read_text(), re.M))
     used = {cell for cell, _ in cells.values()}
     for block in blocks.values():
         used.update(cell for cell, _ in block["cells"].values())
-    with open(work / "physical_cells.v", "w") as physical:
+    with open(work / "extra_cells.v", "w") as extra:
         for cell in sorted(used - models):
             if PHYSICAL.match(cell):
-                physical.write(f"module {cell};\nendmodule\n")
+                extra.write(f"module {cell};\nendmodule\n")
+            elif CLOCK_GATE.match(cell):
+                extra.write(f"module {cell} (GCLK, ENA, SE, CLK);\n"
+                            "  output GCLK;\n"
+                            "  input ENA, SE, CLK;\n"
+                            "  reg enable;\n"
+                            "  always_latch\n"
+                            "    if (!CLK)\n"
+                            "      enable = ENA | SE;\n"
+                            "  assign GCLK = CLK & enable;\n"
+                            "endmodule\n")
+            else:
+                sys.exit(f"scan shift: no model for cell {cell}")
 
     # BENCH
     clocks = {chain["clock"] for chain in chains.values()}
@@ -322,46 +346,84 @@ def shifted_length(outputs, pattern):
     return None, None
 
 
-def check(arguments):
-    expectation = json.loads(Path(arguments.expectation).read_text())
-    cycles = expectation["cycles"]
-    width = expectation["width"]
+def read_log(path, cycles, width):
+    """The scan_out row of every cycle and the final flop states, or None if the run did not finish."""
     shifts = {}
     states = {}
     done = False
-    for line in Path(arguments.log).read_text().splitlines():
+    for line in Path(path).read_text().splitlines():
         fields = line.split()
-        if fields[:2] == ["SHIFT", "DONE"]:
+        if fields == ["SHIFT", "DONE"]:
             done = True
         elif len(fields) == 3 and fields[0] == "SHIFT":
             shifts[int(fields[1])] = fields[2]
         elif len(fields) == 4 and fields[0] == "STATE":
             states[(fields[1], int(fields[2]))] = fields[3]
+        elif not VERILATOR_NOTE.match(line):
+            print(f"scan shift: unexpected line in {path}: {line[:80]}")
+            return None
     if not done or sorted(shifts) != list(range(cycles + 1)) or any(len(row) != width for row in shifts.values()):
-        print("scan shift: the simulation log is incomplete")
-        return 1
+        print(f"scan shift: the simulation log {path} is incomplete")
+        return None
+    return shifts, states
+
+
+def check(arguments):
+    expectation = json.loads(Path(arguments.expectation).read_text())
+    cycles = expectation["cycles"]
+    width = expectation["width"]
+    runs = []
+    for item in arguments.log:
+        fill, _, path = item.partition(":")
+        if fill not in ("0", "1") or not path:
+            sys.exit(f"scan shift: --log takes FILL:LOG with a fill of 0 or 1, not {item}")
+        log = read_log(path, cycles, width)
+        if log is None:
+            return 1
+        runs.append((int(fill), *log))
+    if {fill for fill, _, _ in runs} != {0, 1}:
+        sys.exit("scan shift: one run must start from all zeros and one from all ones")
 
     failed = bool(expectation["issues"])
     for issue in expectation["issues"][:10]:
         print("structure:", issue)
     print(f"{'chain':>5} {'clock':<10} {'listed':>6} {'shifted':>7} {'polarity':<9} {'states':>11}  result")
     for index, chain in sorted(expectation["chains"].items(), key=lambda item: int(item[0])):
-        length = len(chain["flops"])
+        flops = chain["flops"]
+        length = len(flops)
         pattern = chain["pattern"]
-        outputs = [shifts[cycle][width - 1 - int(index)] for cycle in range(cycles + 1)]
-        lag, polarity = shifted_length(outputs, pattern)
-        good = 0
-        for position, flop in enumerate(chain["flops"]):
-            state = states.get((index, position))
-            if flop["parity"] is not None and state == str(int(pattern[cycles - 1 - position]) ^ flop["parity"]):
-                good += 1
-        passed = (not chain["issues"] and lag == length and polarity == chain["output_parity"]
-                  and good == length)
+        issues = list(chain["issues"])
+        shifted = set()
+        good = [flop["parity"] is not None for flop in flops]
+        for fill, shifts, states in runs:
+            outputs = [shifts[cycle][width - 1 - int(index)] for cycle in range(cycles + 1)]
+            shifted.add(shifted_length(outputs, pattern))
+
+            # Before the pattern arrives, scan_out shows what each flop started from, last
+            # flop first, which proves that the run began from the fill.
+            for cycle in range(min(length, cycles + 1)):
+                flop = flops[length - 1 - cycle]
+                if flop["parity"] is None:
+                    continue
+                start = fill ^ chain["output_parity"] ^ flop["parity"]
+                if outputs[cycle] != str(start):
+                    issues.append(f"scan_out does not show the starting {fill} of {flop['name']}")
+                    break
+
+            for position, flop in enumerate(flops):
+                if flop["parity"] is None:
+                    continue
+                state = states.get((index, position))
+                if state != str(int(pattern[cycles - 1 - position]) ^ flop["parity"]):
+                    good[position] = False
+        lag, polarity = shifted.pop() if len(shifted) == 1 else (None, None)
+        passed = (not issues and lag == length and polarity == chain["output_parity"]
+                  and all(good))
         failed |= not passed
         print(f"{index:>5} {chain['clock']:<10} {length:>6} {lag if lag is not None else 'none':>7} "
               f"{['true', 'inverted'][polarity] if polarity is not None else '-':<9} "
-              f"{good:>5}/{length:<5}  {'pass' if passed else 'FAIL'}")
-        for issue in chain["issues"][:3]:
+              f"{sum(good):>5}/{length:<5}  {'pass' if passed else 'FAIL'}")
+        for issue in issues[:3]:
             print(f"      {issue}")
     print("SCAN SHIFT " + ("FAIL" if failed else "PASS"))
     return int(failed)
@@ -384,7 +446,8 @@ def main():
     writer.add_argument("--seed", default="kkr")
     checker = commands.add_parser("check")
     checker.add_argument("--expectation", required=True)
-    checker.add_argument("--log", required=True)
+    checker.add_argument("--log", nargs="+", required=True, metavar="FILL:LOG",
+                         help="simulation log and the value every flop started from")
     arguments = parser.parse_args()
     if arguments.command == "write":
         write(arguments)

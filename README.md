@@ -58,7 +58,7 @@ and estimator in the north-east slot.
 | mutants, tile | 70% of the control draw | pass, 29 of 30 and 14 of 20 (10 of 20 up to signoff-6); seven survivors answered in `runs/mutants.rst` | tile-8 sign-off in signoff-7 |
 | four-state power-up | no control output unknown | pass | `scripts/run_fourstate.sh` |
 | clock gating rule | gates quiet when idle, open in reset | pass, 112 gates | `scripts/run_gating_check.sh` |
-| scan shift | every chain shifts in order | tile 8 of 8 chains; lane 10 of 10 chains through all eight tiles (5,959 s of Icarus) | `scripts/run_scan_shift.sh` in signoff-7, on lane-21 after the ECO stage |
+| scan shift | every chain shifts in order | tile 8 of 8 chains; lane 10 of 10 chains through all eight tiles (5,959 s of Icarus; 254 s in Verilator on the same netlists) | `scripts/run_scan_shift.sh` in signoff-7, on lane-21 after the ECO stage; Verilator rerun in `runs/runs.rst`, Scan shift in Verilator |
 | field accuracy | EVM at most -20 dB | -28.5 dB (N = 23) | model tests, `runs/model_accuracy.rst` |
 | tile size | about 26,000 cells | 58,787 at synthesis and 68,735 placed, at N = 23, the allowed length nearest the planned 26,000 cells; off its planned size with its sizing parameter set (`runs/runs.rst`, trial netlist) | tile-8 in signoff-7 |
 | placed cells, whole lane | about 220,000 | 576,565 (8 x 68,735 in the tiles, 26,685 at the top), 2.6 times the plan, for the tile's size above | flat timing on signoff-7's databases |

@@ -83,7 +83,9 @@ LANE_CTS_HASH := $(call stage_hash,$(LANE_PLACE_HASH) $(call config_section,flow
   flow/scripts/cts_wire.tcl flow/scripts/lane_cts.tcl flow/scripts/clock_branches.tcl flow/scripts/cts_repair.tcl)
 LANE_ROUTE_HASH := $(call stage_hash,$(LANE_CTS_HASH) $(call config_section,flow/lane/config.mk,ROUTING))
 LANE_ECO_HASH := $(call stage_hash,$(LANE_ROUTE_HASH) $(call config_section,flow/lane/config.mk,ECO), \
-  flow/scripts/lane_eco_spef.tcl flow/scripts/lane_eco.tcl flow/scripts/eco_guard.tcl)
+  flow/scripts/lane_eco_spef.tcl flow/scripts/lane_eco.tcl flow/scripts/eco_guard.tcl \
+  flow/scripts/lane_eco_route.tcl flow/scripts/lane_eco_hold.tcl flow/scripts/grid_stacks.tcl \
+  flow/sdc/kkr_lane.func.sdc flow/sdc/kkr_lane.shift.sdc flow/sdc/kkr_lane.common.sdc)
 LANE_FINAL_HASH := $(call stage_hash,$(LANE_ECO_HASH) $(call config_section,flow/lane/config.mk,FINISH), \
   flow/scripts/lane_layer_rc.tcl)
 
@@ -240,11 +242,24 @@ $(LANE_ROUTE_STAMP): | $(LANE_CTS_STAMP)
 
 # The ECO reads the router's database (5_3_fillcell.odb, which it leaves as it is) and
 # writes the one that the finish reads (5_route.odb), so it can run again at any time.
+# Threshold swaps come first, then buffers and their route, then swaps again on the new
+# wires.
 lane-eco: $(LANE_ECO_STAMP)
 $(LANE_ECO_STAMP): | $(LANE_ROUTE_STAMP)
 	$(stage_start)
-	$(LANE_BACKEND_ORFS) run RUN_SCRIPT=flow/scripts/lane_eco_spef.tcl RUN_LOG_NAME_STEM=5_4_eco_spef
-	$(LANE_BACKEND_ORFS) run RUN_SCRIPT=flow/scripts/lane_eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(LANE_BACKEND_ORFS) run RUN_SCRIPT=flow/scripts/lane_eco_spef.tcl RUN_LOG_NAME_STEM=5_4_eco_spef \
+	  ECO_FROM=5_3_fillcell.odb ECO_STEM=5_4_eco
+	$(LANE_BACKEND_ORFS) run RUN_SCRIPT=flow/scripts/lane_eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_FROM=5_3_fillcell.odb ECO_MARKERS=5_route_drc.rpt ECO_STEM=5_4_eco ECO_TO=5_4_eco.odb
+	for mode in func shift; do \
+	  $(LANE_ORFS) run RUN_SCRIPT=flow/scripts/lane_eco_hold.tcl RUN_LOG_NAME_STEM=5_5_eco_hold_$$mode \
+	    ECO_MODE=$$mode CORNER=BC ADDITIONAL_LIBS=$(TILE_WORK)/$(LANE_TILE_VIEWS)/kkr_tile_fast.lib || exit 1; \
+	done
+	$(LANE_BACKEND_ORFS) run RUN_SCRIPT=flow/scripts/lane_eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route
+	$(LANE_BACKEND_ORFS) run RUN_SCRIPT=flow/scripts/lane_eco_spef.tcl RUN_LOG_NAME_STEM=5_6_eco_spef \
+	  ECO_FROM=5_5_eco_route.odb ECO_STEM=5_6_eco
+	$(LANE_BACKEND_ORFS) run RUN_SCRIPT=flow/scripts/lane_eco.tcl RUN_LOG_NAME_STEM=5_6_eco \
+	  ECO_FROM=5_5_eco_route.odb ECO_MARKERS=5_5_eco_route_drc.rpt ECO_STEM=5_6_eco ECO_TO=5_route.odb
 	$(call stage_done,lane-eco)
 
 lane-final: $(LANE_FINAL_STAMP)

@@ -118,3 +118,13 @@ export ECO_HOLD_GUARD = 15
 # slower keeps at its output, in ps.
 export ECO_HOLD_ROUNDS = 6
 export ECO_SETUP_GUARD = 40
+# Buffers for the misses that no threshold swap mends (lane_eco_route.tcl): a slow buffer
+# ahead of each endpoint whose hold slack at the fast corner is under ECO_HOLD_MARGIN ps
+# in either mode (ECO_HOLD_MARGIN_TILE at a tile's input pin), read from the first
+# ECO_HOLD_LIMIT endpoints, and a repeater for the far loads of a net that fails its slew
+# limit.
+export ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_R
+export ECO_HOLD_MARGIN = 5
+export ECO_HOLD_MARGIN_TILE = 15
+export ECO_HOLD_LIMIT = 2000
+export ECO_SLEW_BUFFER = BUFx4f_ASAP7_75t_R

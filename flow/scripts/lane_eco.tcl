@@ -1,21 +1,20 @@
-# ECO of the routed lane that moves no cell and no wire, so that the router needs no
-# second run: the router's full passes over the lane take an hour on eight threads, and a
-# detailed_route on the routed database routed every net again (lane-17 trial, 91,629
-# markers a tenth into its first pass).
+# Threshold ECO of the routed lane, which moves no cell and no wire.
 # 1. The grid's via stacks that the router's last markers touch are taken out.
 # 2. On the extracted wires, drivers on failing slew and setup paths take a faster
 #    threshold voltage, and drivers on failing hold paths a slower one: the kit's LVT,
 #    RVT and SLVT twins share their outline and pins.
-# Hold misses that need buffers stay open, since buffers need the router.
+# It runs once on the router's database and once after the buffers' route
+# (lane_eco_route.tcl): ECO_FROM is read, ECO_MARKERS gives the router's markers, ECO_STEM
+# names the extraction and the report, and ECO_TO is written.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
+load_design $::env(ECO_FROM) 5_route.sdc
 set ::clock_tree_built 1
 source $::env(KKR_FLOW_SDC)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
-set report [open $::env(REPORTS_DIR)/5_4_eco.rpt w]
+set report [open $::env(REPORTS_DIR)/$::env(ECO_STEM).rpt w]
 proc note {text} {
   puts "lane eco: $text"
   puts $::report $text
@@ -28,107 +27,8 @@ source flow/scripts/eco_guard.tcl
 set cells [eco_cells $block]
 
 # SUPPLY STACKS IN ROUTER MARKERS
-# The router's last pass leaves M3 wires against the M3 landing of a grid stack from the
-# M2 rail to an M7 strap (lane-17: 6 markers, two of them shorts). Each such stack loses
-# its cuts and landings between the two, as the router's own PDN via repair does; the
-# rail keeps a stack at each of its other crossings, 4.32 um apart or less.
-proc layer_level {layer} {
-  return [$layer getRoutingLevel]
-}
-set m2 [layer_level [$tech findLayer M2]]
-set m7 [layer_level [$tech findLayer M7]]
-proc box_layers {box} {
-  if {[$box isVia]} {
-    set via [$box getTechVia]
-    if {$via eq "NULL"} {
-      set via [$box getBlockVia]
-    }
-    return [list [$via getBottomLayer] [$via getTopLayer]]
-  }
-  return [list [$box getTechLayer] [$box getTechLayer]]
-}
-# Stack shapes: cuts from M2 up to M7, and the landings on M3 to M6.
-proc in_stack {box} {
-  lassign [box_layers $box] bottom top
-  set low [layer_level $bottom]
-  set high [layer_level $top]
-  if {[$box isVia]} {
-    return [expr {$low >= $::m2 && $high <= $::m7}]
-  }
-  return [expr {$low > $::m2 && $high < $::m7}]
-}
-set markers {}
-set drc [open $::env(REPORTS_DIR)/5_route_drc.rpt]
-set text [read $drc]
-close $drc
-foreach {all type sources x1 y1 x2 y2 layer} [regexp -all -inline \
-    {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = \(\s*(\S+),\s*(\S+)\)\s*-\s*\(\s*(\S+),\s*(\S+)\)\s*on Layer (\S+)} \
-    $text] {
-  lappend markers [list $type $sources $x1 $y1 $x2 $y2 $layer]
-}
-if {[llength $markers] != [regexp -all {violation type:} $text]} {
-  error "lane eco: [regexp -all {violation type:} $text] markers in 5_route_drc.rpt, [llength $markers] read"
-}
-note "[llength $markers] router markers"
-set removed 0
-foreach marker $markers {
-  lassign $marker type sources x1 y1 x2 y2 layer_name
-  set supplies {}
-  foreach {all name} [regexp -all -inline {net:(\S+)} $sources] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net isSpecial]} {
-      lappend supplies $net
-    }
-  }
-  set layer [$tech findLayer $layer_name]
-  if {$supplies eq {} || $layer eq "NULL" || [$layer getRoutingLevel] <= $m2 ||
-      [$layer getRoutingLevel] >= $m7} {
-    note "left: $type on $layer_name at ($x1, $y1) ($sources): no grid stack in it"
-    continue
-  }
-  # The marker's box, widened by the layer's spacing, finds the stack's shape on its
-  # layer; the stack is every stack shape of that net with the same centre.
-  set reach [$layer getSpacing]
-  set mx1 [expr {round($x1 * $dbu) - $reach}]
-  set my1 [expr {round($y1 * $dbu) - $reach}]
-  set mx2 [expr {round($x2 * $dbu) + $reach}]
-  set my2 [expr {round($y2 * $dbu) + $reach}]
-  set found 0
-  foreach net $supplies {
-    set centres {}
-    foreach swire [$net getSWires] {
-      foreach box [$swire getWires] {
-        if {![in_stack $box]} continue
-        lassign [box_layers $box] bottom top
-        if {$bottom ne $layer && $top ne $layer} continue
-        if {[$box xMax] < $mx1 || [$box xMin] > $mx2 || [$box yMax] < $my1 || [$box yMin] > $my2} continue
-        lappend centres [list [expr {([$box xMin] + [$box xMax]) / 2}] \
-          [expr {([$box yMin] + [$box yMax]) / 2}]]
-      }
-    }
-    foreach centre [lsort -unique $centres] {
-      lassign $centre cx cy
-      set shapes 0
-      foreach swire [$net getSWires] {
-        foreach box [$swire getWires] {
-          if {![in_stack $box]} continue
-          if {abs(([$box xMin] + [$box xMax]) / 2 - $cx) > 1 ||
-              abs(([$box yMin] + [$box yMax]) / 2 - $cy) > 1} continue
-          odb::dbSBox_destroy $box
-          incr shapes
-        }
-      }
-      note "removed: [$net getName] stack at ([expr {$cx / double($dbu)}], [expr {$cy / double($dbu)}]) um,\
-        $shapes shapes, for $type on $layer_name ($sources)"
-      incr found
-      incr removed
-    }
-  }
-  if {!$found} {
-    note "left: $type on $layer_name at ($x1, $y1) ($sources): no grid stack in it"
-  }
-}
-note "$removed grid stacks removed"
+source flow/scripts/grid_stacks.tcl
+remove_marker_stacks $block $::env(REPORTS_DIR)/$::env(ECO_MARKERS)
 
 # ROUTED PARASITICS
 # From lane_eco_spef.tcl, run in a session of its own on the same database: extraction
@@ -137,7 +37,7 @@ note "$removed grid stacks removed"
 # session, which writes the database, extracts nothing. Threshold swaps leave every wire
 # as it is, so the one extraction serves before and after them.
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(OBJECTS_DIR)/5_4_eco.spef
+  read_spef -corner $corner $::env(OBJECTS_DIR)/$::env(ECO_STEM).spef
 }
 proc report_slack {name} {
   set setup [sta::worst_slack_cmd max]
@@ -281,5 +181,5 @@ note "$swapped cells changed threshold voltage"
 # RESULT
 report_slack repaired
 close $report
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_TO)
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc

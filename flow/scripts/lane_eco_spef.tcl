@@ -1,7 +1,7 @@
 # Extraction of the routed lane for its ECO (lane_eco.tcl), in a session that writes no
 # database, since extraction reorders the wires that it reads.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
+load_design $::env(ECO_FROM) 5_route.sdc
 set tech [ord::get_db_tech]
 
 # The cuts take the platform's resistance per cut (its set_layer_rc -via figures, in
@@ -19,4 +19,4 @@ if {$cuts == 0} {
   error "lane eco: no via resistance in $::env(PLATFORM_DIR)/setRC.tcl"
 }
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(OBJECTS_DIR)/5_4_eco.spef
+write_spef $::env(OBJECTS_DIR)/$::env(ECO_STEM).spef

@@ -157,15 +157,22 @@ run's port vectors and register writes from the bench's own generator and checks
 against the bench's counts and the activity that the lane's sign-off used. The
 integration notes are `doc/integration.rst`.
 
-Between the lane's routing and its finish, `make lane-eco` edits the routed database
-without moving a cell or a wire (`flow/scripts/lane_eco.tcl`, report in
-`reports/.../5_4_eco.rpt`): it takes out the grid's via stacks that the router's last
+Between the lane's routing and its finish, `make lane-eco` repairs the routed database.
+The threshold pass (`flow/scripts/lane_eco.tcl`, report in `reports/.../5_4_eco.rpt`)
+moves no cell and no wire: it takes out the grid's via stacks that the router's last
 markers touch, and on the extracted wires it swaps the drivers on failing slew, setup and
-hold paths to their faster or slower threshold twins, which share outline and pins. Hold
-misses that need buffers stay open, since buffers need the router again, and a detailed
-route of the routed lane routed every net anew (`runs/runs.rst`, ECO stage). The stage
+hold paths to their faster or slower threshold twins, which share outline and pins. It
 proves at its end that it changed nothing but thresholds (`flow/scripts/eco_guard.tcl`),
 and `make eco-guard-check`, part of `make test`, feeds that guard good and bad edits.
+Then two sessions at the fast corner alone, one for each mode with its sign-off SDC
+(`flow/scripts/lane_eco_hold.tcl`), list the endpoints under 5 ps of hold slack (15 ps at
+a tile's input pin, where the tile's view reads hold 10 ps better than flat timing). The
+buffer pass (`flow/scripts/lane_eco_route.tcl`, report `5_5_eco_route.rpt`) puts a slow
+buffer ahead of each listed endpoint and a repeater halfway to the far loads of each net
+that fails its slew limit, legalises only the new cells, and routes again from the kept
+guides with the touched nets' wires removed. The detailed router sweeps the whole die in
+that route, so every wire may change (about 42 minutes on eight threads). The threshold
+pass then runs once more on the new wires (`5_6_eco.rpt`).
 
 ## Layout of the repository
 

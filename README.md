@@ -29,16 +29,16 @@ western band.
 
 Release 1.0 is not tagged. Signoff-8, a clean `make signoff` of d7b2286, gave tile-9
 SIGNOFF PASS, also with `--release`, and stopped at the lane's router. The lane built
-again against tile-9 with the western band (lane-22, d935a3f, in the same build folder)
-ended SIGNOFF FAIL on two items: hold -2.3 ps at FF on one scan path, whose cells
-already have the slowest threshold, and slew on one configuration net (0.369 ns against
-0.32 ns) whose repair buffer is already on its fastest. Both need a buffer, which the ECO
-stage cannot add without the router. Setup passed (+2.0 ps at SS), and the worst IR sum fell
-from 2.417% to 2.217% of VDD (`runs/runs.rst`, lane-22). 6e2d0a8 (signoff-7) therefore remains the
-signed-off design, and the table below gives its figures.
-`signoff/pending` lists the misses of the current design (tile-9 and lane-22): the lane's
-hold and slew items, flat hold, and the hot spots of both levels, each with its best
-figure and cause.
+again against tile-9 with the western band (lane-22) missed hold by 2.3 ps at FF and slew
+on one configuration net, both needing a buffer. The ECO stage now adds hold buffers and
+repeaters and routes again (fdddc86). On lane-22's routed database that stage gave
+lane-23b SIGNOFF PASS (30 passed): setup +1.3 ps at SS, hold +4.5 ps, flat timing passed
+with hold +4.5 ps and skew 89.1 ps, and the worst IR sum stayed at 2.217% of VDD
+(`runs/runs.rst`, Lane-23). Lane-23b is not a clean `make signoff`, since its ECO passes
+ran by hand in a copy of signoff-8's build folder, so 6e2d0a8 (signoff-7) remains the
+signed-off design, and the table below gives its figures. The next clean `make signoff`
+is to repeat lane-23b, and release 1.0 follows it. `signoff/pending` now lists only the
+hot spots of both levels, each with its best figure and cause.
 
 ![routed lane](runs/lane_routed.png)
 

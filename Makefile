@@ -162,7 +162,7 @@ clean:
 # checked against its report and against the activity that the lane's sign-off used.
 VIRUS_VECTORS ?= $(BUILD)/tb/virus
 VECTOR_RTL = rtl/kkr_pkg.sv rtl/kkr_tables_pkg.sv $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-.PHONY: virus-vectors handoff
+.PHONY: virus-vectors clock-insertion handoff
 virus-vectors:
 	rm -rf $(VIRUS_VECTORS)
 	mkdir -p $(VIRUS_VECTORS)
@@ -176,6 +176,15 @@ virus-vectors:
 	  +vectors=$(VIRUS_VECTORS)/virus > $(VIRUS_VECTORS)/run.log 2>&1
 	$(PYTHON) scripts/handoff.py vectors --folder $(VIRUS_VECTORS) \
 	  --activity $(BUILD)/signoff/lane/activity/activity.tcl --report $(BUILD)/signoff/lane/report.json
+
+# The clock insertion delay of each level alone, in every mode and at every corner, on
+# the routed netlists and the sign-off SPEF.
+clock-insertion:
+	LANE_RESULTS=$(BUILD)/flow/lane/results/asap7/kkr_lane/base \
+	  TILE_RESULTS=$(BUILD)/flow/tile/results/asap7/kkr_tile/base \
+	  LANE_SIGNOFF=$(BUILD)/signoff/lane TILE_SIGNOFF=$(BUILD)/signoff/tile TILE_VIEWS=$(BUILD)/flow/tile/views \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 CLOCK_WORK=$(BUILD)/clock THREADS=$(THREADS) \
+	  bash scripts/clock_insertion.sh
 
 # Copies the finished levels' views and reports out of BUILD with a manifest, and builds
 # nothing. The lane's stamps match this checkout only with LANE_TILE_VIEWS=views, as in

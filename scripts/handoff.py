@@ -19,8 +19,6 @@ TIMING_REPORTS = ("setup.rpt", "hold.rpt", "max_slew.rpt", "max_capacitance.rpt"
 
 # Reports that no stage writes yet, so that a reader of the manifest knows they are absent.
 NOT_WRITTEN = (
-    "insertion delay of each level as a report (only as figures in report.json and as clock sink "
-    "rows in sta.tsv; the flat reports give it across the hierarchy)",
     "Liberty views of shift mode (the views are written with the flow's constraints, scan_en free)",
 )
 
@@ -146,6 +144,8 @@ def expected_files(build, vectors):
                 for report in TIMING_REPORTS:
                     add(f"timing/{level}/{mode}-{corner}/{report}",
                         f"{signoff}/timing/{mode}/{corner}/{report}", signoff_stage, signoff_step)
+                add(f"timing/{level}/{mode}-{corner}/insertion.rpt", f"{build}/clock/{level}/{mode}-{corner}.rpt",
+                    "scripts/clock_insertion.sh", None)
 
         # IR DROP AND ACTIVITY
         for rail in RAILS:
@@ -166,6 +166,7 @@ def expected_files(build, vectors):
                     "scripts/flat_timing.sh", "flat-timing")
     add("timing/flat/summary.txt", f"{build}/signoff-all/flat-timing.log", "scripts/flat_timing.sh",
         "flat-timing")
+    add("timing/clock_insertion.txt", f"{build}/clock/summary.txt", "scripts/clock_insertion.sh", None)
     add("ir/placements.txt", f"{build}/signoff-all/ir-placements.log", "scripts/ir_placements.py",
         "ir-placements")
     for rail in RAILS:
@@ -223,6 +224,13 @@ def collect(args):
         with open(check) as handle:
             if "VECTORS PASS" not in handle.read():
                 failures.append(f"FAIL vectors: {check} has no VECTORS PASS line")
+    # The insertion reports have no step line, so their own verdict must be a pass.
+    insertion = os.path.join(build, "clock", "summary.txt")
+    if os.path.isfile(insertion):
+        with open(insertion) as handle:
+            lines = handle.read().splitlines()
+        if not lines or lines[-1] != "CLOCK INSERTION PASS":
+            failures.append(f"FAIL insertion delay: {insertion} does not end with CLOCK INSERTION PASS")
     if failures:
         print("\n".join(failures))
         print(f"HANDOFF FAIL: {len(failures)} of {len(items)} files missing or unusable, nothing copied")

@@ -143,8 +143,9 @@ and the tile clock pins, on the tree stage's database (`LANE_CLOCK_ODB` names an
 
 ## Hand-off
 
-    make handoff
+    make clock-insertion
     make virus-vectors
+    make handoff
 
 `make handoff` copies from a finished `make signoff` build, without running the flow,
 both levels' routed databases, GDS, LEF, netlists, SPEF and Liberty per corner, SDC per
@@ -152,7 +153,10 @@ mode and corner, the timing reports of every mode and corner at both levels and 
 IR tables and maps of each level and each tile placement, the virus activity and the
 virus ranking into `build/handoff/`, with `manifest.txt` (commit, run, stage, size and
 sha256 of every file). It fails when a file is missing, when the step that made it failed,
-or when a view differs from the one sign-off read. `make virus-vectors` writes the virus
+or when a view differs from the one sign-off read. `make clock-insertion` writes, before it, the clock insertion
+delay of each level alone in every mode and at every corner (`scripts/clock_insertion.sh`,
+on the routed netlists with the sign-off SPEF), with the tile clock pins apart at the
+lane. `make virus-vectors` writes the virus
 run's port vectors and register writes from the bench's own generator and checks them
 against the bench's counts and the activity that the lane's sign-off used. The
 integration notes are `doc/integration.rst`.

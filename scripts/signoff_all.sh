@@ -50,6 +50,33 @@ collect() {
   wait
 }
 
+# The lane's detailed router peaked at 45.6 GiB of the machine's 47 on eight threads
+# (lane-22), and in signoff-9 it was killed beside the tile's virus ranking. The steps
+# beside the lane build therefore yield: the kernel kills them first when memory runs out.
+# A yielding step that failed is run once more after the build (the tile's sign-off only
+# when it ended without a verdict), and its first log is kept as NAME.first.log and named
+# in the summary. The virus ranking keeps its finished runs (--reuse).
+yielding() {
+  echo 1000 > /proc/self/oom_score_adj
+  "$@"
+}
+again_if_killed() {
+  local name=$1
+  shift
+  while [[ ! -f $out/$name.result ]]; do
+    sleep 30
+  done
+  if built "$name"; then
+    return
+  fi
+  if [[ $name == tile-signoff ]] && grep -q 'SIGNOFF [A-Z]' "$out/$name.log"; then
+    return
+  fi
+  mv "$out/$name.log" "$out/$name.first.log"
+  cp "$out/$name.result" "$out/$name.first.result"
+  step "$name" "$@"
+}
+
 # RTL ONLY
 run fourstate bash scripts/run_fourstate.sh
 run gating bash scripts/run_gating_check.sh
@@ -64,11 +91,14 @@ if ! built tile-build; then
   for name in $tile_steps; do skip "$name" "not run: the tile did not build"; done
   collect
 else
-  run tile-signoff signoff run signoff/kkr_tile.toml -j 3 --record --out build/signoff/tile
+  tile_signoff=(signoff run signoff/kkr_tile.toml -j 3 --record --out build/signoff/tile)
+  tile_rank=("${PYTHON_EXE:-python3}" scripts/virus_rank.py --level tile --slots 11-14 --out build/power-rank-tile)
+  run tile-signoff yielding "${tile_signoff[@]}"
   run scan-shift bash scripts/run_scan_shift.sh
-  run virus-rank-tile "${PYTHON_EXE:-python3}" scripts/virus_rank.py --level tile --slots 11-14 \
-    --out build/power-rank-tile
+  run virus-rank-tile yielding "${tile_rank[@]}"
   step lane-build make lane-final LANE_TILE_VIEWS=views NUM_CORES="$cores"
+  again_if_killed tile-signoff "${tile_signoff[@]}" &
+  again_if_killed virus-rank-tile "${tile_rank[@]}" --reuse &
   if ! built lane-build; then
     for name in lane-signoff scan-shift-lane floorplan flat-timing virus-rank-lane lane-sources \
       lane-views vt-share ir-placements; do
@@ -104,6 +134,10 @@ failed=0
       printf '%-18s %-16s\n' "$name" "FAIL (no result)"
       failed=1
     fi
+  done
+  for first in "$out"/*.first.result; do
+    [[ -f $first ]] || continue
+    echo "run again after the lane build, first attempt: $(cat "$first") ($(basename "${first%.result}").log)"
   done
   echo "wall time: $((SECONDS - start_all)) s"
 } > "$summary"

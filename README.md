@@ -35,10 +35,17 @@ repeaters and routes again (fdddc86). On lane-22's routed database that stage ga
 lane-23b SIGNOFF PASS (30 passed): setup +1.3 ps at SS, hold +4.5 ps, flat timing passed
 with hold +4.5 ps and skew 89.1 ps, and the worst IR sum stayed at 2.217% of VDD
 (`runs/runs.rst`, Lane-23). Lane-23b is not a clean `make signoff`, since its ECO passes
-ran by hand in a copy of signoff-8's build folder, so 6e2d0a8 (signoff-7) remains the
-signed-off design, and the table below gives its figures. The next clean `make signoff`
-is to repeat lane-23b, and release 1.0 follows it. `signoff/pending` now lists only the
-hot spots of both levels, each with its best figure and cause.
+ran by hand in a copy of signoff-8's build folder.
+
+Signoff-9, a clean `make signoff` of 3818cba, built tile-10, which is tile-9's database
+again, and it ended SIGNOFF PASS in the make and with `--release`. The lane's detailed
+router was then killed for memory at 43.6 GB, beside the make's own tile virus ranking:
+lane-22's route, which this one repeated, peaked at 47.8 GB of the machine's 49.5 GB
+alone (`runs/runs.rst`, Signoff-9). The steps beside the lane build now yield memory to
+the router, and a killed one runs again after the build. So 6e2d0a8 (signoff-7) remains
+the signed-off design, and the table below gives its figures. The next clean `make
+signoff` is to repeat lane-23b, and release 1.0 follows it. `signoff/pending` lists only
+the hot spots of both levels, each with its best figure and cause.
 
 ![routed lane](runs/lane_routed.png)
 
@@ -129,7 +136,12 @@ on the make's databases then ended SIGNOFF PASS in 2,393 s. Every other step pas
 (`runs/signoff-7_summary.txt`). Signoff-6 (73a68cb) took 14,059 s with nothing else beside
 it. Signoff-8 (d7b2286, M7 doubled over the whole die) built and signed off the tile
 in 2,929 s and 1,922 s, and stopped when the lane's detailed router was killed for memory
-at 49 GB (`runs/signoff-8_summary.txt`). The stages can also be run one by one:
+at 49 GB (`runs/signoff-8_summary.txt`). Signoff-9 (3818cba) built and signed off the
+tile in 2,814 s and 2,033 s, and its lane's router was killed for memory beside the tile's
+virus ranking (`runs/signoff-9_summary.txt`). The steps beside the lane build (the tile's
+sign-off, scan shift and virus ranking) now yield memory to it: the kernel kills them
+first, and one that it killed runs again after the build, with its first log kept as
+`NAME.first.log` and named in the summary. The stages can also be run one by one:
 
     make tile-final tile-views
     make lane-final lane-views LANE_TILE_VIEWS=views

@@ -10,11 +10,21 @@ that the lane's timing and power can be read down to the tile.
 
 These notes give what the chip needs to place, connect, time and power the lane. The
 ports, registers and handshake are specified in the interface specification, and the
-floorplan and clocking are derived in the plan. Figures are from signoff-6, the clean
-``make signoff`` of commit 73a68cb, unless another run is named. Signoff-7, the clean
-``make signoff`` of 6e2d0a8, built the same design and repeated those figures, and there
-both levels are signed off (SIGNOFF PASS). The hand-off of release 1.0 will come from a
-later build that also holds the IR hot-spot fixes, so its figures will differ.
+floorplan and clocking are derived in the plan. The figures come from the best routed
+database of each level, and each figure names its run:
+
+* tile-9, built by signoff-8 (a clean ``make signoff`` of d7b2286). Its sign-off ended
+  SIGNOFF PASS in the make and again with ``--release``. Signoff-9 (3818cba) built the
+  same database a second time as tile-10, with the same two results.
+* lane-23b, which is lane-22's routed database (d935a3f against tile-9) taken through
+  the lane's ECO stage of fdddc86, which placed hold buffers and a repeater and routed
+  the lane again. Its passes were started by hand on a copy of signoff-8's build folder.
+  Its sign-off run ended SIGNOFF PASS with 30 items passed, and flat timing and the IR
+  check of every tile placement passed on the same databases.
+
+Lane-23b is not a clean ``make signoff`` and is not the release. Signoff-7, the clean
+``make signoff`` of 6e2d0a8, remains the signed-off design until a clean ``make signoff``
+of a later checkout passes, and the figures of release 1.0 will replace the ones below.
 
 Hand-off
 --------
@@ -22,41 +32,59 @@ Hand-off
 ``make handoff`` copies the finished views and reports out of a build folder into
 ``$(BUILD)/handoff`` and writes ``manifest.txt``, which names the checkout (commit and
 whether the tree is dirty), the run, each file with its size and sha256, and the stage and
-step that made it. It builds nothing. It fails when an expected file is missing, when the
-step that made a file failed, and when a view differs from the one that sign-off read.
-The manifest also says which flow stages of the build were made from other inputs than
-the checkout's. For signoff-6 these are the lane's ECO and finish stages, because the ECO
-guard moved into a file of its own (``flow/scripts/eco_guard.tcl``) after 73a68cb, so a
-``make signoff`` of a later checkout rebuilds them.
+step that made it. It builds nothing, so the clock insertion reports and the virus vectors
+must be written first:
+
+::
+
+    make clock-insertion
+    make virus-vectors
+    make handoff
+
+The collection fails when an expected file is missing or empty, when the step that made a
+file failed, when the insertion summary does not end with CLOCK INSERTION PASS, when the
+vector check has no VECTORS PASS, and when a view differs from the one that sign-off read.
+The manifest also lists the flow stages of the build that were made from other inputs
+than the checkout's. A trial collection from the tile-9 and lane-23b databases at 421d2f3
+ended HANDOFF PASS with 183 files in 1.20 GB, and its manifest named the six lane stages
+from floorplan to finish, because lane-23b was built at d935a3f and its ECO passes were
+run by hand. A clean ``make signoff`` of a later checkout rebuilds those stages.
 
 =================== =========================================================================
 folder              contents
 =================== =========================================================================
-``kkr_tile/`` and   routed database (6_final.odb), GDS, LEF abstract, netlist, netlist with
-                    supplies, Liberty per corner (slow, typical, fast), SPEF per corner (SS,
-                    TT, FF), SDC per mode and corner, scan chains, for each level
+``kkr_tile/`` and   routed database, GDS, LEF abstract, netlist, netlist with supplies,
+                    Liberty per corner (slow, typical, fast), SPEF per corner (SS, TT, FF),
+                    SDC per mode and corner, scan chains, for each level
 ``kkr_lane/``
-``timing/``         sign-off timing of each level per mode and corner (worst setup and hold
-                    paths, slew and capacitance, and ``sta.tsv`` with every endpoint's slack
-                    and every clock sink's arrival), each level's ``report.json``, and flat
-                    timing across both levels per mode and corner
-``ir/``             voltage tables per rail and level, the maps drawn from them, and the table
-                    of every tile placement
-``activity/``       the virus activity that each level's power and IR analysis used
+``timing/``         for each level, mode and corner the worst setup and hold paths, slew and
+                    capacitance, ``sta.tsv`` with every endpoint's slack and every clock
+                    sink's arrival, and ``insertion.rpt`` with the level's clock insertion
+                    delay alone (``timing/LEVEL/MODE-CORNER/``), then each level's
+                    ``report.json`` and sign-off log, flat timing across both levels per
+                    mode and corner with its summary, and ``clock_insertion.txt``
+``ir/``             voltage tables and logs per rail and level, the maps drawn from them, the
+                    table of every tile placement, and a map and table of each placement
+                    and rail
+``activity/``       the virus activity that each level's power and IR analysis used, with
+                    the log of its run
 ``power/``          every bench run ranked by power, per level
-``vectors/``        the virus run's port vectors (see Virus stimulus)
+``vectors/``        the virus run's port vectors, its register writes, the run log and the
+                    check (see Virus stimulus)
 =================== =========================================================================
 
-The SPEF of the three corners is one extraction, because one set of RC rules serves the
-slow and the fast corner. The Liberty views were written against the flow's constraints,
-in which ``scan_en`` is free, so there is no view of shift mode alone.
+The summary of the build's steps (``signoff_summary.txt``) sits beside the folders. The
+SPEF of the three corners is one extraction, because one set of RC rules serves the slow
+and the fast corner. The Liberty views were written against the flow's constraints, in
+which ``scan_en`` is free, so there is no view of shift mode alone.
 
 Placement and pins
 ------------------
 
 The lane is placed in its own orientation (R0), since its pin edges follow the data flow:
 samples from the ADC deserializer on the west, field to the dispersion compensator on the
-east, the register port on the north. Every signal pin is 0.4 um deep at the edge.
+east, the register port on the north. Every signal pin is 0.4 um deep at the edge. The
+spans below are read from lane-23b's LEF.
 
 ========= ======== ========================== =================================================
 edge      layer    span (um)                  pins
@@ -78,16 +106,16 @@ enter on M9 from the bumps (see Supply and IR drop). The chip routes nothing ove
 lane.
 
 The LEF obstructs every layer over the lane's outline but the keep-out, which stays open
-for the PLL (``make lane-views`` carves it out and fails if any pin or obstruction shape
-lies inside). The LEF of signoff-6 was written before that step and obstructs the whole
-669.6 x 334.8 um rectangle.
+for the PLL. ``make lane-views`` carves the keep-out out of the obstructions and fails if
+any pin or obstruction shape lies inside it. Lane-23b's LEF passed that check with 16
+obstructions carved.
 
 Tile abstract
 ~~~~~~~~~~~~~
 
 The tile's LEF is needed only to read the lane's database and timing down to the tiles.
 The tile routes on M2 to M6, and all its signal pins sit on its north edge on M5 in its
-own frame. VDD and VSS are 23 M6 straps each.
+own frame. VDD and VSS are 23 M6 straps each. The spans are read from tile-9's LEF.
 
 =========================================================== ===== ==================
 pins                                                        bits  x span (um)
@@ -97,7 +125,7 @@ smp_valid                                                   1     29.77
 smp_data                                                    48    30.01 to 41.29
 log_data                                                    60    41.53 to 55.69
 cfg_amp                                                     15    55.93 to 59.29
-cfg_lsb, core_rst_n, scan_en, scan_in, core_clk, scan_out   19    59.53 to 64.09
+cfg_lsb, core_rst_n, scan_en, scan_in, core_clk, scan_out   20    59.53 to 64.09
 stat_sat, fld_valid, fld_i, fld_q                           122   64.33 to 93.37
 halo_next                                                   110   93.61 to 119.77
 =========================================================== ===== ==================
@@ -133,33 +161,53 @@ bounded by one core period in the SDC. Setup uncertainty is 27 ps and hold 8 ps,
 OCV derates on cells and nets.
 
 The lane's own tree takes ``core_clk`` from the south pin up the gap beside the keep-out
-into the channel. The mean clock arrival at the lane's port registers, which is the
-lane's insertion delay as the chip sees it, was 706.5 ps at SS, 547.0 ps at TT and
-457.4 ps at FF (signoff-6, lane sign-off). The same figure for ``mgmt_clk`` was 51.8 ps at
-SS. Across both levels, the clock arrival at every register of the lane spread over
-671.7 to 759.1 ps at SS (skew 87.4 ps), 515.5 to 590.6 ps at TT (75.1 ps) and 427.9 to
-497.1 ps at FF (69.2 ps), against the 100 ps limit (signoff-6, flat timing). The port
-budgets below count from that mean arrival, so the chip's tree must deliver the launching
-and capturing registers of the neighbouring blocks with the lane's insertion delay at each
-corner, or the difference comes out of the budgets.
+into the channel. The lane's insertion delay, as the chip sees it, is the mean clock
+arrival at the top's registers, and the port budgets count from it.
+``make clock-insertion`` measures each level alone in both modes and at every corner,
+the tile on its own netlist. On the tile-9 and lane-23b databases its means equal the
+arrivals that the two sign-off runs used, and both modes give the same figures (clock
+insertion on lane-23b):
+
+====================== ========== ======================= ======================= =======================
+sinks                  clock      SS                      TT                      FF
+====================== ========== ======================= ======================= =======================
+lane, top's registers  core_clk   704.3 (675.2 to 761.6)  543.5 (522.0 to 594.1)  453.5 (432.9 to 501.9)
+lane, tile clock pins  core_clk   471.2 (450.1 to 492.9)  370.0 (349.4 to 388.5)  313.0 (293.3 to 329.3)
+lane, top's registers  mgmt_clk   52.5 (51.9 to 53.1)     39.1 (38.6 to 39.7)     31.5 (31.0 to 32.2)
+tile, its registers    core_clk   265.0 (248.6 to 290.5)  195.4 (182.1 to 215.2)  156.4 (144.3 to 173.0)
+====================== ========== ======================= ======================= =======================
+
+Times are in ps from the clock pin, as the mean with the earliest and latest sink, midway
+between early and late. The figures at the tile clock pins leave out the tile's own tree,
+which lies inside the tile's timing view. In lane-23b's sign-off no port register of
+``core_clk`` is more than 34.4 ps from the mean (SS).
+
+Across both levels, the clock arrival at every register of the lane spread over 675.2 to
+764.3 ps at SS (skew 89.1 ps), 519.4 to 594.1 ps at TT (74.7 ps) and 429.1 to 501.9 ps at
+FF (72.8 ps), against the 100 ps limit (flat timing of lane-23b). The port budgets below
+count from the mean arrival, so the chip's tree must deliver the launching and capturing
+registers of the neighbouring blocks with the lane's insertion delay at each corner, or
+the difference comes out of the budgets.
 
 Resets
 ~~~~~~
 
 Both resets are active low, asynchronous at the pin, and synchronized inside by two flops
 of their own clock. The SDC bounds each reset pin to its first synchronizer stage by one
-core period (888.8 ps) and has no hold check on it. In signoff-6 ``core_rst_n`` kept at
-least 429.4 ps of that bound and ``mgmt_rst_n`` 593.9 ps, at SS.
+core period (888.8 ps) and has no hold check on it. In lane-23b's sign-off ``core_rst_n``
+kept at least 386.3 ps of that bound and ``mgmt_rst_n`` 593.1 ps, at SS.
 
 The count of dropped cycles after a core reset is exact only when ``core_rst_n`` rises
 with setup and hold to ``core_clk`` at the pin. With R the first core edge at which the
 pin is sampled high, the first sample cycle that can be accepted is the one offered at
 edge R+2. The chip should therefore release ``core_rst_n`` from a flop on ``core_clk``
-and time that path itself, with setup and hold at the lane's pin against the lane's
-insertion delay above, because the lane's own sign-off does not check hold on this pin.
-A release without that timing moves the first accepted cycle by one. Both resets must be
-asserted at power-up with both clocks running, as the interface specification states
-under Resets.
+and time that path itself. The lane's Liberty views give a setup arc on this pin and no
+hold arc, and the lane's own sign-off does not check hold there, so hold must be timed on
+the lane's netlist and SPEF from the hand-off. The first synchronizer stage
+(``u_core_reset_sync.meta``) is clocked 697.8 ps after the ``core_clk`` pin at SS,
+534.9 ps at TT and 443.3 ps at FF (lane-23b sign-off). A release without that timing
+moves the first accepted cycle by one. Both resets must be asserted at power-up with both
+clocks running, as the interface specification states under Resets.
 
 Port budgets
 ------------
@@ -172,25 +220,26 @@ these budgets with its own launch and capture.
 ====================================================== ========== ======= ================ ============
 ports                                                  clock      outside setup slack      hold slack
 ====================================================== ========== ======= ================ ============
-``smp_valid``, ``smp_data``                            core_clk   360 ps  55.4 ps (SS)     8.0 ps (FF)
-``fld_valid``, ``fld_i``, ``fld_q``                    core_clk   400 ps  187.6 ps (SS)    31.3 ps (FF)
-``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``   mgmt_clk   5 ns    4,699.2 ps (SS)  10.4 ps (FF)
-``reg_ack``, ``reg_rdata``                             mgmt_clk   5 ns    4,769.7 ps (SS)  66.0 ps (FF)
-``scan_en``, ``scan_in``, ``scan_out``                 core_clk   250 ps  83.0 ps (SS)     60.6 ps (FF)
+``smp_valid``, ``smp_data``                            core_clk   360 ps  53.1 ps (SS)     15.5 ps (FF)
+``fld_valid``, ``fld_i``, ``fld_q``                    core_clk   400 ps  185.9 ps (SS)    46.4 ps (FF)
+``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``   mgmt_clk   5 ns    4,680.4 ps (SS)  10.4 ps (FF)
+``reg_ack``, ``reg_rdata``                             mgmt_clk   5 ns    4,769.9 ps (SS)  60.2 ps (FF)
+``scan_en``, ``scan_in``                               core_clk   250 ps  137.8 ps (SS)    27.4 ps (FF)
+``scan_out``                                           core_clk   250 ps  59.6 ps (SS)     213.5 ps (FF)
 ``core_rst_n``, ``mgmt_rst_n``                         own clock  250 ps  see Resets       not timed
 ====================================================== ========== ======= ================ ============
 
-The minimum delay outside is 0 for every port, and the slacks are the worst of
-signoff-6's lane sign-off over all corners in func mode. Chain 9 of the scan ports runs
-on ``mgmt_clk``.
+The minimum delay outside is 0 for every port. The slacks are the worst of lane-23b's
+sign-off over all corners in func mode, and shift mode gives the same hold slacks. Chain 9
+of the scan ports runs on ``mgmt_clk``.
 
-Every lane output comes straight from a flop. The sample hold slack of 8.0 ps at FF is the
-lane's smallest port margin, so a chip that adds clock skew between the deserializer and
-the lane at FF takes it from there first. Inside the lane, the tile budgets are 550 ps for
-the halo inputs (450 ps up to signoff-6), 250 ps for samples, configuration, reset, field
-and scan, and 300 ps for ``log_data``, with 10 fF loads. In signoff-6 they were met at every
-corner, with at least 40.6 ps of setup (``core_rst_n``, SS) and 9.3 ps of hold
-(``halo_next``, FF).
+Every lane output comes straight from a flop. The smallest port margins are the hold
+slacks at FF of the register inputs (10.4 ps) and the sample inputs (15.5 ps), so clock
+skew that the chip adds between a neighbouring block and the lane at FF is taken from
+there first. Inside the lane, the tile budgets are 550 ps for the halo inputs, 250 ps for
+samples, configuration, reset, field and scan, and 300 ps for ``log_data``, with 10 fF
+loads. Tile-9's sign-off met them at every corner, with at least 21.0 ps of setup
+(``core_rst_n``, SS) and 13.8 ps of hold (``cfg_amp``, FF).
 
 Field bus while fld_valid is low
 --------------------------------
@@ -217,44 +266,52 @@ the top's own cells), which gives 3% at 1.25 times. The static analysis ran at t
 supply of 0.70 V with ideal supplies at the sources, so the package and the chip grid up
 to the bumps are not in these figures and must fit in the chip's own budget. The analysis
 was not run at the SS supply. Note that the worst sum at 1.25 times the virus power,
-16.92 mV (VDD at ``u_tile_3``), is also below 3% of 0.63 V (18.9 mV), but the current at
+15.95 mV (VSS at ``u_tile_3``), is also below 3% of 0.63 V (18.9 mV), but the current at
 SS differs from the TT current that produced it.
 
-============================== ================= ================= ====================
-level                          VDD               VSS               limit
-============================== ================= ================= ====================
-tile, at virus power           0.458% (3.21 mV)  0.376% (2.63 mV)  0.6%
-top, at virus power            1.475% (10.3 mV)  1.540% (10.8 mV)  1.8%
-tile plus top, worst placement 2.417% (u_tile_3) 2.395% (u_tile_3) 3% at 1.25 x virus
-top cells alone, 1.25 x virus  1.310%            1.238%            3%
-============================== ================= ================= ====================
+============================== ================= ================= ==================== ==================
+level                          VDD               VSS               limit                run
+============================== ================= ================= ==================== ==================
+tile, at virus power           0.294% (2.06 mV)  0.277% (1.94 mV)  0.6%                 tile-9 sign-off
+top, at virus power            1.479% (10.36 mV) 1.545% (10.82 mV) 1.8%                 lane-23b sign-off
+tile plus top, worst placement 2.217% (u_tile_3) 2.278% (u_tile_3) 3% at 1.25 x virus   IR placements of
+                                                                                        lane-23b
+top cells alone, 1.25 x virus  1.313%            1.242%            3%                   IR placements of
+                                                                                        lane-23b
+============================== ================= ================= ==================== ==================
 
-All figures are from signoff-6. The last two rows come from ``scripts/ir_placements.py``,
-which adds the tile's worst drop to the top's worst drop at that tile's pins for each of
-the eight placements, so they are bounds rather than the drop at one point. The hand-off
-holds the maps of the tile and the lane per rail, the table of every placement, and a map
-and voltage table of each placement and rail (the tile's own drop moved into the lane, plus
-the top's drop at that tile's pins).
+The last two rows come from ``scripts/ir_placements.py``, which adds the tile's worst
+drop to the top's worst drop at that tile's pins for each of the eight placements, so they
+are bounds rather than the drop at one point. The hand-off holds the maps of the tile and
+the lane per rail, the table of every placement, and a map and voltage table of each
+placement and rail (the tile's own drop moved into the lane, plus the top's drop at that
+tile's pins).
+
+The limit holds, but the hot spots that the plan defines are not cleared. Of the tile's
+19, 18 stand in tile-9, and the lane's 32 stand in lane-22, whose grid lane-23b keeps with
+the same drops of the top's own cells.
 
 Power
 -----
 
 Power comes from sign-off's power analysis on the final netlist at TT with extracted
 parasitics, with the activity of the bench's virus run, and every bench run is ranked
-against it by ``scripts/virus_rank.py`` (signoff-6).
+against it by ``scripts/virus_rank.py``.
 
 ============================== ========== ========== ==========
 run                            tile       top cells  lane
 ============================== ========== ========== ==========
-virus                          39.47 mW   43.45 mW   359.2 mW
-sustained workload             37.67 mW   39.35 mW   340.7 mW
+virus                          39.62 mW   43.21 mW   360.1 mW
+sustained workload             37.82 mW   39.18 mW   341.8 mW
 ============================== ========== ========== ==========
 
-The lane's virus figure is sign-off's, with each tile counted at its own virus run. The
-workload figure of the lane is the sum of eight tiles and the top cells at their workload
-power. At 0.70 V the virus draws about 513 mA, and 1.25 times that power is 449 mW. The
-clock tree takes 5.78 mW of each tile and 6.99 mW of the top's cells, and leakage is below
-0.1 mW at each level.
+The tile's figures come from the virus ranking of tile-9 in signoff-8 (virus 4.7% over the
+workload), and the top cells' from the virus ranking of lane-23b (10.3% over the
+workload). The lane's virus figure is lane-23b's sign-off, with each tile counted at its
+own virus run. The workload figure of the lane is the sum of eight tiles and the top cells
+at their workload power. At 0.70 V the virus draws about 514 mA, and 1.25 times that power
+is 450 mW. The clock tree takes 5.92 mW of each tile (tile-9 sign-off) and 6.99 mW of the
+top's cells (lane-23b sign-off), and leakage is below 0.1 mW at each level.
 
 Keep-out
 --------
@@ -283,10 +340,10 @@ chain  clock     flops            contents
 
 Chains 0, 2 and 5 hold 4,536 flops and the others 4,544, since the tile's chains hold 567
 or 568. Note that ``scan_out[9]`` carries the inverse of the data shifted into
-``scan_in[9]``, because chain 9 passes an odd number of inverters. A shift simulation of the
-routed netlists moved data through every chain in order (signoff-6: tile 8 of 8 chains,
-lane 10 of 10, 4,644 shift cycles). The chain order is in ``scan_chains.txt`` of each
-level.
+``scan_in[9]``, because the scan flop has only an inverted output and chain 9 has an odd
+number of flops. A shift simulation of the routed netlists moved data through every chain
+in order (tile-9 in signoff-8: 8 of 8 chains, 668 shift cycles; lane-23b: 10 of 10
+chains, 4,644 shift cycles). The chain order is in ``scan_chains.txt`` of each level.
 
 Virus stimulus
 --------------
@@ -308,34 +365,36 @@ virus_writes.txt    register write, at the first ``mgmt_clk`` edge that samples 
 
 The run has 2,020 core cycles, 1,600 of them valid, and 14 register writes: ``RATIO`` and
 ``AVG_SHIFT`` before the stream, then 12 writes of ``CONTROL`` that toggle its ``LSB`` bit
-about every 135 core cycles. Every sample is full-scale random data, with seven in eight bits inverted from
-one cycle to the next. The check that follows the run found the number of valid cycles
-equal to the bench's 1,600 compared field cycles, the first valid output 22 cycles after
-the first valid input, every valid cycle equal to the bench's generator, and every one of
-the 1,349 port bits toggling exactly as often as in the activity file that the lane's
-sign-off used for power and IR. The hand-off holds that activity file for each level.
+about every 135 core cycles. Every sample is full-scale random data, with seven in eight
+bits inverted from one cycle to the next. In the hand-off trial on lane-23b the check that
+follows the run found the number of valid cycles equal to the bench's 1,600 compared field
+cycles, the first valid output 22 cycles after the first valid input, every valid cycle
+equal to the bench's generator, and every one of the 1,349 port bits toggling as often as
+in the activity file that lane-23b's sign-off used for power and IR. The hand-off holds
+that activity file for each level.
 
 What was not checked
 --------------------
 
+* Lane-23b's ECO passes ran by hand on a copy of signoff-8's build folder, so no clean
+  ``make signoff`` has yet built the lane that these notes describe. The release will come
+  from one that does.
 * LVS traces the GDS's metal and vias to the cells' pins, supplies included, with no
   device extracted, since the kit has no LVS deck. At the lane level the tiles are traced
   to their pins and not checked inside.
 * DRC ran on sampled windows, 36 of the tile's 169 and 456 of the lane's 2,278.
-* DRC leaves unjudged the rule classes that stock blocks of the kit break too: 10,240
-  markers in 15 rules on the tile and 1,612,230 markers in 19 rules on the lane, in the
-  via enclosure rules V2.M3.AUX.2, V4.M5.AUX.2, V5.M6.AUX.2, V6.M7.AUX.2 and V7.M8.AUX.2,
-  the spacing rules M1.S.2, M1.S.4-5, M1.S.6, M4.S.3, M4.S.4, M4.S.5, M5.S.5, V0.S.1,
-  V1.S.4, LIG.S.4-5 and LIG.LISD.S.7, the width rule M5.W.2 and the gate rules GATE.S.1
-  and GATE.ACTIVE.S.4.
+* DRC leaves unjudged the rule classes that stock blocks of the kit break too: 10,263
+  markers in 14 rules on the tile (tile-9) and 1,595,464 markers in 19 rules on the lane
+  (lane-23b), in the via enclosure rules V2.M3.AUX.2, V4.M5.AUX.2, V5.M6.AUX.2,
+  V6.M7.AUX.2 and V7.M8.AUX.2, the spacing rules M1.S.2, M1.S.4-5, M1.S.6, M4.S.3,
+  M4.S.4, M4.S.5, M5.S.5, V0.S.1, V1.S.4, LIG.S.4-5 and LIG.LISD.S.7, the width rule
+  M5.W.2 and the gate rules GATE.S.1 and GATE.ACTIVE.S.4. The tile's 14 are among the
+  lane's 19.
 * Power counts no glitches, because the activity comes from a simulation without cell
   delays.
 * IR drop is static, with ideal supplies at the sources. Current density is not judged.
 * Equivalence was proved with ``scan_en`` at 0 only, and crossings were not searched in
   shift mode.
-* The flat timing reports of signoff-6 come from the script of 73a68cb, which timed the
-  scan inputs' setup in func mode and reported -61.3 ps at SS on ``scan_in[0]`` into
-  ``u_tile_0``. That step passed because the script then judged only skew. The script of
-  52d5460 on, run on the same databases, cuts that setup outside shift mode and gives
-  +0.5 ps of setup and +0.6 ps of hold (the run records, signoff-6), and from 03e77a5 on
-  it fails on any negative setup or hold slack.
+* Flat timing of lane-23b cuts the setup checks at all 40,487 scan data pins in func
+  mode, where ``scan_en`` is held at 0, and times them in shift mode only.
+* Hold is not timed from the lane's ``core_rst_n`` and ``mgmt_rst_n`` pins (see Resets).

@@ -67,8 +67,9 @@ def step_results(build):
     folder = os.path.join(build, "signoff-all")
     if not os.path.isdir(folder):
         return results
+    # A first attempt that was run again (NAME.first.result) does not count.
     for name in os.listdir(folder):
-        if name.endswith(".result"):
+        if name.endswith(".result") and not name.endswith(".first.result"):
             with open(os.path.join(folder, name)) as handle:
                 line = handle.read().strip()
             match = re.match(r"^(\S+)\s+(pass|FAIL \([^)]*\))\s+(\S+(?: \S+)?)\s+(\d+) s$", line)
@@ -139,6 +140,8 @@ def expected_files(build, vectors):
         # TIMING
         add(f"timing/{level}/report.json", f"{signoff}/report.json", signoff_stage, signoff_step)
         add(f"timing/{level}/signoff.log", f"{build}/signoff-all/{signoff_step}.log", signoff_stage, signoff_step)
+        add(f"timing/{level}/release.log", f"{build}/signoff-all/{level}-release.log",
+            f"{signoff_stage} --release", f"{level}-release")
         for mode in MODES:
             for corner in CORNERS:
                 for report in TIMING_REPORTS:

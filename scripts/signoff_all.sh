@@ -66,15 +66,29 @@ again_if_killed() {
   while [[ ! -f $out/$name.result ]]; do
     sleep 30
   done
-  if built "$name"; then
-    return
+  if ! built "$name" && ! { [[ $name == tile-signoff ]] && grep -q 'SIGNOFF [A-Z]' "$out/$name.log"; }; then
+    mv "$out/$name.log" "$out/$name.first.log"
+    mv "$out/$name.result" "$out/$name.first.result"
+    step "$name" "$@"
   fi
-  if [[ $name == tile-signoff ]] && grep -q 'SIGNOFF [A-Z]' "$out/$name.log"; then
-    return
+  touch "$out/$name.settled"
+}
+settled() {
+  while [[ ! -f $out/$1.settled ]]; do
+    sleep 30
+  done
+}
+
+# The release runs judge the same databases with the release bars, each after its level's
+# own sign-off, whose record they compare against.
+release_after() {
+  local level=$1
+  shift
+  if built "$level-signoff"; then
+    step "$level-release" "$@"
+  else
+    skip "$level-release" "not run: the $level's sign-off failed"
   fi
-  mv "$out/$name.log" "$out/$name.first.log"
-  cp "$out/$name.result" "$out/$name.first.result"
-  step "$name" "$@"
 }
 
 # RTL ONLY
@@ -85,28 +99,42 @@ run gating bash scripts/run_gating_check.sh
 # Each sign-off run and script starts as soon as its level is built, beside the next build
 # step. None of them reads the lane's own views.
 step tile-build make tile-views NUM_CORES="$tile_cores"
-tile_steps="tile-signoff scan-shift virus-rank-tile lane-build lane-signoff scan-shift-lane floorplan
-  flat-timing virus-rank-lane lane-sources lane-views vt-share ir-placements"
+lane_steps="lane-signoff lane-release scan-shift-lane floorplan flat-timing virus-rank-lane lane-sources
+  lane-views vt-share clock-insertion virus-vectors ir-placements"
+tile_steps="tile-signoff tile-release scan-shift virus-rank-tile lane-build $lane_steps"
 if ! built tile-build; then
   for name in $tile_steps; do skip "$name" "not run: the tile did not build"; done
   collect
 else
   tile_signoff=(signoff run signoff/kkr_tile.toml -j 3 --record --out build/signoff/tile)
+  tile_release=(signoff run signoff/kkr_tile.toml -j 3 --release --out build/signoff/tile-release)
   tile_rank=("${PYTHON_EXE:-python3}" scripts/virus_rank.py --level tile --slots 11-14 --out build/power-rank-tile)
   run tile-signoff yielding "${tile_signoff[@]}"
   run scan-shift bash scripts/run_scan_shift.sh
   run virus-rank-tile yielding "${tile_rank[@]}"
   step lane-build make lane-final LANE_TILE_VIEWS=views NUM_CORES="$cores"
-  again_if_killed tile-signoff "${tile_signoff[@]}" &
+  {
+    again_if_killed tile-signoff "${tile_signoff[@]}"
+    release_after tile "${tile_release[@]}"
+  } &
   again_if_killed virus-rank-tile "${tile_rank[@]}" --reuse &
   if ! built lane-build; then
-    for name in lane-signoff scan-shift-lane floorplan flat-timing virus-rank-lane lane-sources \
-      lane-views vt-share ir-placements; do
+    for name in $lane_steps; do
       skip "$name" "not run: the lane did not build"
     done
     collect
   else
-    run lane-signoff signoff run signoff/kkr_lane.toml --record --out build/signoff/lane
+    # The reports after the lane's sign-off read its SPEF, activity and IR maps.
+    {
+      step lane-signoff signoff run signoff/kkr_lane.toml --record --out build/signoff/lane
+      release_after lane signoff run signoff/kkr_lane.toml --release --out build/signoff/lane-release &
+      settled tile-signoff
+      step clock-insertion make clock-insertion
+      step virus-vectors make virus-vectors
+      step ir-placements "${PYTHON_EXE:-python3}" scripts/ir_placements.py --tile build/signoff/tile \
+        --lane build/signoff/lane
+      wait
+    } &
     run scan-shift-lane make scan-shift-lane
     run floorplan "${PYTHON_EXE:-python3}" scripts/check_floorplan.py --level both --stage routed
     run flat-timing bash scripts/flat_timing.sh
@@ -115,14 +143,14 @@ else
     step lane-views make lane-views LANE_TILE_VIEWS=views
     step vt-share make vt-share LANE_TILE_VIEWS=views
     collect
-    step ir-placements "${PYTHON_EXE:-python3}" scripts/ir_placements.py --tile build/signoff/tile --lane build/signoff/lane
   fi
 fi
 
 # SUMMARY
 # One table in a fixed order; a step without a result line counts as failed.
 steps="fourstate gating tile-build scan-shift virus-rank-tile lane-build lane-sources lane-views
-  vt-share tile-signoff lane-signoff scan-shift-lane floorplan flat-timing virus-rank-lane ir-placements"
+  vt-share tile-signoff lane-signoff scan-shift-lane floorplan flat-timing virus-rank-lane ir-placements
+  tile-release lane-release clock-insertion virus-vectors"
 failed=0
 {
   echo "step               result           verdict          time"

@@ -126,7 +126,10 @@ the lane to GDS against them and writes its views, then runs `signoff run` on bo
 and the project's own scripts side by side, and ends with one table of results
 (`scripts/signoff_all.sh`, logs and `summary.txt` in `build/signoff-all/`). Each level's
 sign-off run and scripts start as soon as that level is built, and the steps of a level
-that failed to build are not run. Signoff-7, from a clean clone of 6e2d0a8 with an
+that failed to build are not run. After each level's own sign-off, whose record it
+compares against, `signoff run --release` judges the same databases with the release bars
+(steps `tile-release` and `lane-release`), and after the lane's sign-off the clock
+insertion reports and the virus vectors below are written. Signoff-7, from a clean clone of 6e2d0a8 with an
 empty build folder, took 16,321 s on this machine (15 cores), with other runs beside it:
 the tile's build 3,314 s on 13 threads, the lane's 7,040 s on 8 beside the tile's sign-off
 and virus ranking, then the lane's sign-off, flat timing and the lane's scan shift (5,959 s
@@ -155,21 +158,20 @@ and the tile clock pins, on the tree stage's database (`LANE_CLOCK_ODB` names an
 
 ## Hand-off
 
-    make clock-insertion
-    make virus-vectors
     make handoff
 
 `make handoff` copies from a finished `make signoff` build, without running the flow,
 both levels' routed databases, GDS, LEF, netlists, SPEF and Liberty per corner, SDC per
 mode and corner, the timing reports of every mode and corner at both levels and flat, the
 IR tables and maps of each level and each tile placement, the virus activity and the
-virus ranking into `build/handoff/`, with `manifest.txt` (commit, run, stage, size and
-sha256 of every file). It fails when a file is missing, when the step that made it failed,
-or when a view differs from the one sign-off read. `make clock-insertion` writes, before it, the clock insertion
+virus ranking, both release logs, the clock insertion reports and the virus vectors into
+`build/handoff/`, with `manifest.txt` (commit, run, stage, size and sha256 of every file).
+It fails when a file is missing, when the step that made it failed, or when a view
+differs from the one sign-off read. `make signoff` runs the two targets that it needs
+first, which can also be run alone. `make clock-insertion` writes the clock insertion
 delay of each level alone in every mode and at every corner (`scripts/clock_insertion.sh`,
 on the routed netlists with the sign-off SPEF), with the tile clock pins apart at the
-lane. `make virus-vectors` writes the virus
-run's port vectors and register writes from the bench's own generator and checks them
+lane. `make virus-vectors` writes the virus run's port vectors and register writes from the bench's own generator and checks them
 against the bench's counts and the activity that the lane's sign-off used. The
 integration notes are `doc/integration.rst`.
 

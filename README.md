@@ -42,8 +42,12 @@ again, and it ended SIGNOFF PASS in the make and with `--release`. The lane's de
 router was then killed for memory at 43.6 GB, beside the make's own tile virus ranking:
 lane-22's route, which this one repeated, peaked at 47.8 GB of the machine's 49.5 GB
 alone (`runs/runs.rst`, Signoff-9). The steps beside the lane build now yield memory to
-the router, and a killed one runs again after the build. So 6e2d0a8 (signoff-7) remains
-the signed-off design, and the table below gives its figures. The next clean `make
+the router, and a killed one runs again after the build. The lane of signoff-9, finished
+by hand with `make lane-final` in the same build folder (lane-24), ran the committed ECO
+stage end to end and ended SIGNOFF PASS with 30 passed, with the timing of lane-23b at
+every mode and corner and flat timing passed (`runs/runs.rst`, Lane-24). It is still not
+one uninterrupted `make signoff`, so 6e2d0a8 (signoff-7) remains the signed-off design,
+and the table below gives its figures. The next clean `make
 signoff` is to repeat lane-23b, and release 1.0 follows it. `signoff/pending` lists only
 the hot spots of both levels, each with its best figure and cause.
 

@@ -51,25 +51,29 @@ collect() {
 }
 
 # The lane's detailed router peaked at 45.6 GiB of the machine's 47 on eight threads
-# (lane-22), and in signoff-9 it was killed beside the tile's virus ranking. The steps
-# beside the lane build therefore yield: the kernel kills them first when memory runs out.
-# A yielding step that failed is run once more after the build (the tile's sign-off only
-# when it ended without a verdict), and its first log is kept as NAME.first.log and named
-# in the summary. The virus ranking keeps its finished runs (--reuse).
+# (lane-22), and in signoff-9 it was killed beside the tile's virus ranking. In signoff-10
+# the lane's sign-off run (13 GB) was killed in its turn, beside flat timing, the lane's
+# virus ranking and the tile's release run. The steps beside the lane build and beside
+# the lane's sign-off therefore yield: the kernel kills them first when memory runs out.
+# A yielding step that failed without a verdict is run once more, yielding again, once the
+# step that it yielded to has ended, and its first log is kept as NAME.first.log and named
+# in the summary. A sign-off run that reached a verdict, or a step that was not run, is
+# not run again. The virus rankings keep their finished runs (--reuse).
 yielding() {
   echo 1000 > /proc/self/oom_score_adj
   "$@"
 }
 again_if_killed() {
-  local name=$1
-  shift
-  while [[ ! -f $out/$name.result ]]; do
+  local name=$1 after=$2
+  shift 2
+  while [[ ! -f $out/$name.result || ! -f $out/$after.result ]]; do
     sleep 30
   done
-  if ! built "$name" && ! { [[ $name == tile-signoff ]] && grep -q 'SIGNOFF [A-Z]' "$out/$name.log"; }; then
+  if ! built "$name" && ! grep -q 'not run' "$out/$name.result" \
+    && ! grep -q 'SIGNOFF [A-Z]' "$out/$name.log"; then
     mv "$out/$name.log" "$out/$name.first.log"
     mv "$out/$name.result" "$out/$name.first.result"
-    step "$name" "$@"
+    step "$name" yielding "$@"
   fi
   touch "$out/$name.settled"
 }
@@ -77,6 +81,13 @@ settled() {
   while [[ ! -f $out/$1.settled ]]; do
     sleep 30
   done
+}
+# A step beside the lane's sign-off
+beside_lane_signoff() {
+  local name=$1
+  shift
+  step "$name" yielding "$@"
+  again_if_killed "$name" lane-signoff "$@"
 }
 
 # The release runs judge the same databases with the release bars, each after its level's
@@ -114,10 +125,11 @@ else
   run virus-rank-tile yielding "${tile_rank[@]}"
   step lane-build make lane-final LANE_TILE_VIEWS=views NUM_CORES="$cores"
   {
-    again_if_killed tile-signoff "${tile_signoff[@]}"
-    release_after tile "${tile_release[@]}"
+    again_if_killed tile-signoff lane-build "${tile_signoff[@]}"
+    release_after tile yielding "${tile_release[@]}"
+    again_if_killed tile-release lane-signoff "${tile_release[@]}"
   } &
-  again_if_killed virus-rank-tile "${tile_rank[@]}" --reuse &
+  again_if_killed virus-rank-tile lane-build "${tile_rank[@]}" --reuse &
   if ! built lane-build; then
     for name in $lane_steps; do
       skip "$name" "not run: the lane did not build"
@@ -135,10 +147,12 @@ else
         --lane build/signoff/lane
       wait
     } &
-    run scan-shift-lane make scan-shift-lane
+    lane_rank=("${PYTHON_EXE:-python3}" scripts/virus_rank.py --level lane --out build/power-rank-lane)
+    beside_lane_signoff scan-shift-lane make scan-shift-lane &
     run floorplan "${PYTHON_EXE:-python3}" scripts/check_floorplan.py --level both --stage routed
-    run flat-timing bash scripts/flat_timing.sh
-    run virus-rank-lane "${PYTHON_EXE:-python3}" scripts/virus_rank.py --level lane --out build/power-rank-lane
+    beside_lane_signoff flat-timing bash scripts/flat_timing.sh &
+    { step virus-rank-lane yielding "${lane_rank[@]}"
+      again_if_killed virus-rank-lane lane-signoff "${lane_rank[@]}" --reuse; } &
     step lane-sources make lane-sources-check LANE_TILE_VIEWS=views
     step lane-views make lane-views LANE_TILE_VIEWS=views
     step vt-share make vt-share LANE_TILE_VIEWS=views
@@ -165,7 +179,7 @@ failed=0
   done
   for first in "$out"/*.first.result; do
     [[ -f $first ]] || continue
-    echo "run again after the lane build, first attempt: $(cat "$first") ($(basename "${first%.result}").log)"
+    echo "run again, first attempt: $(cat "$first") ($(basename "${first%.result}").log)"
   done
   echo "wall time: $((SECONDS - start_all)) s"
 } > "$summary"

@@ -146,9 +146,13 @@ in 2,929 s and 1,922 s, and stopped when the lane's detailed router was killed f
 at 49 GB (`runs/signoff-8_summary.txt`). Signoff-9 (3818cba) built and signed off the
 tile in 2,814 s and 2,033 s, and its lane's router was killed for memory beside the tile's
 virus ranking (`runs/signoff-9_summary.txt`). The steps beside the lane build (the tile's
-sign-off, scan shift and virus ranking) now yield memory to it: the kernel kills them
-first, and one that it killed runs again after the build, with its first log kept as
-`NAME.first.log` and named in the summary. The stages can also be run one by one:
+sign-off, scan shift and virus ranking) yield memory to it: the kernel kills them first,
+and one that it killed runs again after the build, with its first log kept as
+`NAME.first.log` and named in the summary. In signoff-10 (7548c3d) the lane's sign-off run
+was killed in its turn, 203 s in, beside flat timing, the lane's virus ranking and the
+tile's release run. The steps beside the lane's sign-off (those three and the lane's scan
+shift) now yield to it in the same way, and one that was killed runs again once the
+lane's sign-off has ended. The stages can also be run one by one:
 
     make tile-final tile-views
     make lane-final lane-views LANE_TILE_VIEWS=views

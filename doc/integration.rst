@@ -10,21 +10,18 @@ that the lane's timing and power can be read down to the tile.
 
 These notes give what the chip needs to place, connect, time and power the lane. The
 ports, registers and handshake are specified in the interface specification, and the
-floorplan and clocking are derived in the plan. The figures come from the best routed
-database of each level, and each figure names its run:
+floorplan and clocking are derived in the plan.
 
-* tile-9, built by signoff-8 (a clean ``make signoff`` of d7b2286). Its sign-off ended
-  SIGNOFF PASS in the make and again with ``--release``. Signoff-9 (3818cba) built the
-  same database a second time as tile-10, with the same two results.
-* lane-23b, which is lane-22's routed database (d935a3f against tile-9) taken through
-  the lane's ECO stage of fdddc86, which placed hold buffers and a repeater and routed
-  the lane again. Its passes were started by hand on a copy of signoff-8's build folder.
-  Its sign-off run ended SIGNOFF PASS with 30 items passed, and flat timing and the IR
-  check of every tile placement passed on the same databases.
-
-Lane-23b is not a clean ``make signoff`` and is not the release. Signoff-7, the clean
-``make signoff`` of 6e2d0a8, remains the signed-off design until a clean ``make signoff``
-of a later checkout passes, and the figures of release 1.0 will replace the ones below.
+The release is 1.0 (tag v1.0, commit 7548c3d). Its databases come from signoff-10, a
+``make signoff`` of a clean clone of 7548c3d with an empty build folder, in which the
+lane's sign-off was killed for memory and ran again by hand in the same folder. Both
+levels ended SIGNOFF PASS there, and again with ``--release``. The tile of signoff-10
+(tile-11) is tile-9's database byte for byte, and the lane (lane-25) is lane-24's, whose
+sign-off gave lane-23b's figures at every mode and corner. The figures below were read
+on tile-9 and lane-23b and each names its run. Signoff-10 gave the same slack at every
+mode and corner, clock and port skew, clock slew, power, grid drop, flat skew, clock
+insertion means and IR sums at every placement. Its other figures, such as the reset
+paths' slack and the worst path of each port group, were not read again.
 
 Hand-off
 --------
@@ -39,16 +36,16 @@ must be written first:
 
     make clock-insertion
     make virus-vectors
-    make handoff
+    make handoff LANE_TILE_VIEWS=views
 
 The collection fails when an expected file is missing or empty, when the step that made a
 file failed, when the insertion summary does not end with CLOCK INSERTION PASS, when the
 vector check has no VECTORS PASS, and when a view differs from the one that sign-off read.
 The manifest also lists the flow stages of the build that were made from other inputs
-than the checkout's. A trial collection from the tile-9 and lane-23b databases at 421d2f3
-ended HANDOFF PASS with 183 files in 1.20 GB, and its manifest named the six lane stages
-from floorplan to finish, because lane-23b was built at d935a3f and its ECO passes were
-run by hand. A clean ``make signoff`` of a later checkout rebuilds those stages.
+than the checkout's. The lane's stage stamps count the tile views that the lane was built
+against, so the collection must be given the same setting as ``make signoff``
+(``make handoff LANE_TILE_VIEWS=views``). On signoff-10's build folder it ended HANDOFF
+PASS with 185 files in 1.20 GB, every stage of both levels from this checkout's inputs.
 
 =================== =========================================================================
 folder              contents

@@ -1,19 +1,19 @@
 name,figure,value
 kkr_lane,bench_latency_cycles,22
 kkr_lane,bench_samples_per_cycle,48
-kkr_lane,cell_area_um2,4398.76
+kkr_lane,cell_area_um2,4397.65
 kkr_lane,core_area_um2,222017
 kkr_lane,die_area_um2,224182
 kkr_lane,excepted_endpoints,444
 kkr_lane,exceptions,7
-kkr_lane,hold_slack_ns,0.000638
+kkr_lane,hold_slack_ns,0.004453
 kkr_lane,max_delays_ns,0.8888
 kkr_lane,period_ns,0.8888
-kkr_lane,power_mw,359.229
-kkr_lane,setup_slack_ns,0.000488
+kkr_lane,power_mw,360.148
+kkr_lane,setup_slack_ns,0.001288
 kkr_lane,synth_cells,14011
 kkr_lane,timed_endpoints,23362
-kkr_lane,wire_length_um,941665
+kkr_lane,wire_length_um,939761
 kkr_tile,bench_latency_cycles,22
 kkr_tile,bench_samples_per_cycle,48
 kkr_tile,cell_area_um2,8616.68

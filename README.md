@@ -7,53 +7,46 @@ lane (`kkr_lane`) is eight identical hardened six-sample tiles (`kkr_tile`) arou
 level. The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, and the review of the plan is in `doc/design_review.rst`.
 
-Both levels are signed off. `make signoff` ran from a clean clone of 6e2d0a8 with an
-empty build folder (signoff-7, `runs/runs.rst`): its tile (tile-8) ended SIGNOFF PASS, and
-its lane (lane-21) ended SIGNOFF PASS on the same databases in a second sign-off run, after
-the first was killed for memory at 1,072 s by IR trials running beside it. Every other step
-passed, flat timing across both levels included. The design of 6e2d0a8 is the design of
-signoff-6, and its figures repeat signoff-6's. The RTL has not changed since signoff-6:
-the mutants check passes now because the interface specification defines the field bus
-from a core reset to the first valid output, and the bench checks it there
-(`runs/mutants.rst`).
+## Release 1.0
 
-The IR limit holds with margin, but the power-virus hot spots are not cleared. The plan
-defines them, and `scripts/hot_spots.py` maps 51 in signoff-6. Moving the tile's clock
-cells onto its strap pairs took a third off the tile's worst drop (3.207 to 2.061 mV VDD,
-2.633 to 1.941 mV VSS), and no clock cell is a hot spot's peak any more, but 18 of the 19
-tile spots stand, since their window means follow the logic density (tile-9 in signoff-8,
-`runs/runs.rst`). Of the two wider M7 patterns tried for the lane, the tiles' own grids
-starved the channel in an IR trial, and the whole-die pattern ran the lane's detailed
-router out of memory (49 GB) in signoff-8. The lane's grid is therefore back to the
-western band.
+Release 1.0 is commit 7548c3d (annotated tag `v1.0`). Both levels are signed off on its
+databases, with one qualification: the run was not one uninterrupted `make signoff`.
 
-Release 1.0 is not tagged. Signoff-8, a clean `make signoff` of d7b2286, gave tile-9
-SIGNOFF PASS, also with `--release`, and stopped at the lane's router. The lane built
-again against tile-9 with the western band (lane-22) missed hold by 2.3 ps at FF and slew
-on one configuration net, both needing a buffer. The ECO stage now adds hold buffers and
-repeaters and routes again (fdddc86). On lane-22's routed database that stage gave
-lane-23b SIGNOFF PASS (30 passed): setup +1.3 ps at SS, hold +4.5 ps, flat timing passed
-with hold +4.5 ps and skew 89.1 ps, and the worst IR sum stayed at 2.217% of VDD
-(`runs/runs.rst`, Lane-23). Lane-23b is not a clean `make signoff`, since its ECO passes
-ran by hand in a copy of signoff-8's build folder.
+- Signoff-10 ran `make signoff` on a clean clone of 7548c3d with an empty build folder and
+  an empty HOME, from 15:07 UTC. The make took 12,404 s.
+- The tile (tile-11) ended SIGNOFF PASS in the make, and `signoff run
+  signoff/kkr_tile.toml --release` on it ended SIGNOFF PASS with 28 passed.
+- The lane's sign-off run in the make was killed for memory 203 s in, beside flat timing,
+  the lane's virus ranking and the tile's release run. Its later steps then failed or were
+  not run.
+- The same lane sign-off command ran again by hand in the make's build folder and ended
+  SIGNOFF PASS with 29 passed, the record written (1,793 s). `signoff run
+  signoff/kkr_lane.toml --release` followed and ended SIGNOFF PASS with 30 passed. The
+  clock insertion reports, the virus vectors and the IR placements ran after it with the
+  make's own commands, and all passed. From the make's start to the last of them took
+  15,528 s.
+- `make handoff HANDOFF_RUN=signoff-10 LANE_TILE_VIEWS=views` then ended HANDOFF PASS with
+  185 files in 1.20 GB (`runs/handoff_manifest.txt`).
 
-Signoff-9, a clean `make signoff` of 3818cba, built tile-10, which is tile-9's database
-again, and it ended SIGNOFF PASS in the make and with `--release`. The lane's detailed
-router was then killed for memory at 43.6 GB, beside the make's own tile virus ranking:
-lane-22's route, which this one repeated, peaked at 47.8 GB of the machine's 49.5 GB
-alone (`runs/runs.rst`, Signoff-9). The steps beside the lane build now yield memory to
-the router, and a killed one runs again after the build. The lane of signoff-9, finished
-by hand with `make lane-final` in the same build folder (lane-24), ran the committed ECO
-stage end to end and ended SIGNOFF PASS with 30 passed, with the timing of lane-23b at
-every mode and corner and flat timing passed (`runs/runs.rst`, Lane-24). It is still not
-one uninterrupted `make signoff`, so 6e2d0a8 (signoff-7) remains the signed-off design,
-and the table below gives its figures. The next clean `make
-signoff` is to repeat lane-23b, and release 1.0 follows it. `signoff/pending` lists only
-the hot spots of both levels, each with its best figure and cause.
+Every other step of the make passed on the first attempt (`runs/signoff-10_summary.txt`,
+`runs/runs.rst`, Signoff-10). The tile's database is tile-9's byte for byte, and the lane's
+is lane-24's, so the figures repeat lane-23b and lane-24. The steps beside the lane's
+sign-off now yield memory to it (301612b), as the steps beside the lane build already did,
+so the next clean `make signoff` is expected to run through without a hand step.
+
+What is open is the power-virus hot spots. The IR limit holds with margin at every tile
+placement (worst 2.278% of 3%), but the plan's hot-spot rule still finds spots at both
+levels. Moving the tile's clock cells onto its strap pairs took a third off the tile's
+worst drop (3.207 to 2.061 mV VDD, 2.633 to 1.941 mV VSS), and no clock cell is a peak any
+more, but 18 of the tile's 19 spots stand, since their window means follow the logic
+density. The lane's 32 spots stand. Of the two wider M7 patterns tried for the lane, the
+tiles' own grids starved the channel in an IR trial, and the whole-die pattern ran the
+lane's detailed router out of memory in signoff-8. `signoff/pending` lists both levels'
+hot spots with their best figures and causes.
 
 ![routed lane](runs/lane_routed.png)
 
-The picture shows the routed lane of lane-20 (signoff-6, the same layout as lane-21): the eight tiles in two
+The picture shows the routed lane of release 1.0 (lane-25 in signoff-10): the eight tiles in two
 rows, the spine channel between them, the PLL keep-out at the south-west corner, and the register port
 and estimator in the north-east slot.
 
@@ -63,27 +56,27 @@ and estimator in the north-east slot.
 |---|---|---|---|
 | throughput | 48 samples per cycle | 48 | bench, `test=workload` and `test=virus` |
 | latency | at most 28 cycles | 22 | bench, same runs |
-| testbench | all runs pass | 12 of 12 | `signoff run --only bench` |
-| coverage | 90% of lines and branches | pass, 100% of lines and branches | lane-21 and tile-8 sign-off runs |
-| mutants, lane | 26 of 30, 14 of 20 | pass, 29 of 30 and 19 of 20; survivors 28 and 105 answered in `runs/mutants.rst` | lane-21 sign-off in signoff-7 |
-| mutants, tile | 70% of the control draw | pass, 29 of 30 and 14 of 20 (10 of 20 up to signoff-6); seven survivors answered in `runs/mutants.rst` | tile-8 sign-off in signoff-7 |
-| four-state power-up | no control output unknown | pass | `scripts/run_fourstate.sh` |
-| clock gating rule | gates quiet when idle, open in reset | pass, 112 gates | `scripts/run_gating_check.sh` |
-| scan shift | every chain shifts in order | tile 8 of 8 chains; lane 10 of 10 chains through all eight tiles (5,959 s of Icarus; 254 s in Verilator on the same netlists) | `scripts/run_scan_shift.sh` in signoff-7, on lane-21 after the ECO stage; Verilator rerun in `runs/runs.rst`, Scan shift in Verilator |
+| testbench | all runs pass | pass, 16 of 16 bench items at the lane and 15 of 15 at the tile | lane-25 and tile-11 `--release` runs in signoff-10 |
+| coverage | 90% of lines and branches | pass, 100% of lines and branches | lane-25 and tile-11 sign-off in signoff-10 |
+| mutants, lane | 26 of 30, 14 of 20 | pass, 29 of 30 and 19 of 20; survivors 28 and 105 answered in `runs/mutants.rst` | lane-25 sign-off in signoff-10 |
+| mutants, tile | 70% of the control draw | pass, 29 of 30 and 14 of 20; survivors 0, 94, 96, 97, 103, 105 and 106 answered in `runs/mutants.rst` | tile-11 sign-off in signoff-10 |
+| four-state power-up | no control output unknown | pass | `scripts/run_fourstate.sh` in signoff-10 |
+| clock gating rule | gates quiet when idle, open in reset | pass, 112 gates | `scripts/run_gating_check.sh` in signoff-10 |
+| scan shift | every chain shifts in order | tile 8 of 8 chains (668 shift cycles); lane 10 of 10 chains through all eight tiles (in Verilator, 273 s) | `scripts/run_scan_shift.sh` in signoff-10 |
 | field accuracy | EVM at most -20 dB | -28.5 dB (N = 23) | model tests, `runs/model_accuracy.rst` |
-| tile size | about 26,000 cells | 58,787 at synthesis and 68,735 placed, at N = 23, the allowed length nearest the planned 26,000 cells; off its planned size with its sizing parameter set (`runs/runs.rst`, trial netlist) | tile-8 in signoff-7 |
-| placed cells, whole lane | about 220,000 | 576,565 (8 x 68,735 in the tiles, 26,685 at the top), 2.6 times the plan, for the tile's size above | flat timing on signoff-7's databases |
+| tile size | about 26,000 cells | 58,787 at synthesis and 68,788 placed, at N = 23, the allowed length nearest the planned 26,000 cells; off its planned size with its sizing parameter set (`runs/runs.rst`, trial netlist) | tile-11 sign-off in signoff-10 |
+| placed cells, whole lane | about 220,000 | 576,924 (8 x 68,788 in the tiles, 26,620 at the top), 2.6 times the plan, for the tile's size above | tile-11 and lane-25 sign-off in signoff-10 |
 | top own cells | about 12,000 | 8,394 in a unit synthesis | `runs/runs.rst` |
-| tile setup and hold | met at every corner, both modes | setup +14.2 ps at SS (func), hold +8.4 ps at FF; 30 of 30 slack items pass | tile-8 sign-off in signoff-7 |
-| tile utilization | 58% | 59.2% at 123.12 um | tile-8 sign-off in signoff-7 |
-| lane setup and hold | met at every corner, both modes | pass: setup +0.5 ps at SS (func), hold +0.6 ps at FF, +0.7 ps at SS, +1.2 ps at TT; 30 of 30 slack items pass | lane-21 sign-off in signoff-7 |
-| skew across both levels | at most 100 ps | 87.4 ps at SS, 75.1 ps at TT, 69.2 ps at FF, pass; setup and hold pass in both modes at every corner (+0.5 ps setup at SS func, +0.6 ps hold at FF func), with SI setup cut outside shift mode where SE is proven 0 | `scripts/flat_timing.sh` in signoff-7, judged again for slack by the script of 03e77a5 |
-| port-register skew, lane | within 44 ps of the mean | pass, at most 27.0 ps (FF); clock slew 55.4 ps at TT against 60 | lane-21 sign-off in signoff-7 |
-| SLVT share | at most 25% per level | tile 4.23%, lane 3.60% | `make vt-share` in signoff-7 |
-| static IR, tile plus top | at most 3% per rail at 1.25 x virus | worst 2.42% (VDD, u_tile_3), 2.40% (VSS, u_tile_3); tile alone 0.46% and 0.38%, lane's own grid 1.48% and 1.54% at virus power | `scripts/ir_placements.py` in signoff-7 |
-| virus power | more than every other bench run | tile 39.47 mW (+4.8% over the workload), lane cells 43.45 mW (+10.4%) | `scripts/virus_rank.py` in signoff-7 |
-| lane power, virus | | 359.2 mW, of which 315.8 mW in the tiles | lane-21 sign-off and `scripts/virus_rank.py` in signoff-7 |
-| IR hot spots | cleared in the grid and clock tree | not cleared: 51 by the plan's rule in signoff-6 (tile 19, lane 32); with the clock cells on strap pairs the tile's worst drop fell from 3.207 to 2.061 mV (VDD) and 2.633 to 1.941 mV (VSS), tile signed off, but 18 of its 19 spots stand; the lane's wider M7 patterns failed (channel starved in an IR trial, router out of memory), so its 32 stand | tile-9 in signoff-8 and lane-22, `runs/hot_spots/` |
+| tile setup and hold | met at every corner, both modes | pass: setup +15.4 ps at SS (func), hold +9.4 ps at FF; 30 of 30 slack items pass | tile-11 sign-off in signoff-10 |
+| tile utilization | 58% | 59.2% at 123.12 um | tile-11 sign-off in signoff-10 |
+| lane setup and hold | met at every corner, both modes | pass: setup +1.3 ps at SS (func), hold +4.5 ps at SS, +9.4 ps at TT, +5.2 ps at FF; 30 of 30 slack items pass | lane-25 sign-off in signoff-10 |
+| skew across both levels | at most 100 ps | pass, 89.1 ps at SS, 74.7 ps at TT, 72.8 ps at FF; setup and hold pass in both modes at every corner (setup +1.3 ps at SS func, hold +4.5 ps at SS func) | `scripts/flat_timing.sh` in signoff-10 |
+| port-register skew, lane | within 44 ps of the mean | pass, at most 34.4 ps; clock slew 51.5 ps against 60 | lane-25 sign-off in signoff-10 |
+| SLVT share | at most 25% per level | tile 4.14%, lane 3.66% | `make vt-share` in signoff-10 |
+| static IR, tile plus top | at most 3% per rail at 1.25 x virus | pass, worst 2.217% (VDD, u_tile_3), 2.278% (VSS, u_tile_3); tile alone 0.368% and 0.347%, lane's own grid 1.479% and 1.545% at virus power | `scripts/ir_placements.py` in signoff-10 |
+| virus power | more than every other bench run | tile 39.617 mW (+4.7% over the workload), lane cells 43.213 mW (+10.3%) | `scripts/virus_rank.py` in signoff-10 (`runs/virus_rank.txt`) |
+| lane power, virus | | 360.15 mW, of which 316.9 mW in the tiles | lane-25 sign-off in signoff-10 |
+| IR hot spots | cleared in the grid and clock tree | not cleared: 51 by the plan's rule in signoff-6 (tile 19, lane 32); with the clock cells on strap pairs the tile's worst drop fell from 3.207 to 2.061 mV (VDD) and 2.633 to 1.941 mV (VSS), but 18 of its 19 spots stand; the lane's wider M7 patterns failed (channel starved in an IR trial, router out of memory), so its 32 stand | tile-9 in signoff-8 and lane-22, `runs/hot_spots/` |
 | die | 2:1 with a keep-out of about 8% | 669.6 x 334.8 um, 133.9 um keep-out (8.0%) | lane floorplan |
 
 ## RTL freeze
@@ -133,7 +126,11 @@ sign-off run and scripts start as soon as that level is built, and the steps of 
 that failed to build are not run. After each level's own sign-off, whose record it
 compares against, `signoff run --release` judges the same databases with the release bars
 (steps `tile-release` and `lane-release`), and after the lane's sign-off the clock
-insertion reports and the virus vectors below are written. Signoff-7, from a clean clone of 6e2d0a8 with an
+insertion reports and the virus vectors below are written. Signoff-10 (7548c3d), the run of
+release 1.0, took 12,404 s: the tile's build 2,551 s on 13 threads, the lane's 8,293 s on
+8 beside the tile's sign-off (1,694 s) and virus ranking (6,120 s), then the lane's steps,
+of which its sign-off was killed for memory and ran again by hand (see Release 1.0).
+Signoff-7, from a clean clone of 6e2d0a8 with an
 empty build folder, took 16,321 s on this machine (15 cores), with other runs beside it:
 the tile's build 3,314 s on 13 threads, the lane's 7,040 s on 8 beside the tile's sign-off
 and virus ranking, then the lane's sign-off, flat timing and the lane's scan shift (5,959 s
@@ -166,7 +163,7 @@ and the tile clock pins, on the tree stage's database (`LANE_CLOCK_ODB` names an
 
 ## Hand-off
 
-    make handoff
+    make handoff LANE_TILE_VIEWS=views
 
 `make handoff` copies from a finished `make signoff` build, without running the flow,
 both levels' routed databases, GDS, LEF, netlists, SPEF and Liberty per corner, SDC per

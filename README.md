@@ -112,7 +112,7 @@ on both placed levels, the floorplan and scan check of both levels, and the ECO 
 check on the placed tile. The steps run in three groups side by side (flow on 8 threads,
 sign-off on 5, the short checks on 2), each with its log and result in `build/ci/`, and
 the failing steps' log tails are printed at the end. `.ci/run` calls it. A clean clone
-passed in 1,050 s (`runs/runs.rst`, CI side by side).
+passed in 746 s with nothing else on the machine (301612b, `runs/runs.rst`, CI side by side).
 
 ## Back end and sign-off
 

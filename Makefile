@@ -162,7 +162,7 @@ clean:
 # checked against its report and against the activity that the lane's sign-off used.
 VIRUS_VECTORS ?= $(BUILD)/tb/virus
 VECTOR_RTL = rtl/kkr_pkg.sv rtl/kkr_tables_pkg.sv $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-.PHONY: virus-vectors clock-insertion handoff
+.PHONY: virus-vectors clock-insertion handoff integration-figures
 virus-vectors:
 	rm -rf $(VIRUS_VECTORS)
 	mkdir -p $(VIRUS_VECTORS)
@@ -185,6 +185,11 @@ clock-insertion:
 	  LANE_SIGNOFF=$(BUILD)/signoff/lane TILE_SIGNOFF=$(BUILD)/signoff/tile TILE_VIEWS=$(BUILD)/flow/tile/views \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 CLOCK_WORK=$(BUILD)/clock THREADS=$(THREADS) \
 	  bash scripts/clock_insertion.sh
+
+# The figures of the integration notes' sections Resets and Port budgets, read from the
+# timing tables of both levels' sign-off folders. It judges nothing.
+integration-figures:
+	$(PYTHON) scripts/integration_figures.py $(BUILD)/signoff/lane $(BUILD)/signoff/tile
 
 # Copies the finished levels' views and reports out of BUILD with a manifest, and builds
 # nothing. The lane's stamps match this checkout only with LANE_TILE_VIEWS=views, as in

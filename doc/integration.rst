@@ -20,8 +20,11 @@ levels ended SIGNOFF PASS there, and again with ``--release``. The tile of signo
 sign-off gave lane-23b's figures at every mode and corner. The figures below were read
 on tile-9 and lane-23b and each names its run. Signoff-10 gave the same slack at every
 mode and corner, clock and port skew, clock slew, power, grid drop, flat skew, clock
-insertion means and IR sums at every placement. Its other figures, such as the reset
-paths' slack and the worst path of each port group, were not read again.
+insertion means and IR sums at every placement. The reset bounds, the clock arrival at
+the core reset synchronizer and the port slacks of sections Resets and Port budgets were
+read again on signoff-10's sign-off folders with ``scripts/integration_figures.py``
+(``runs/integration_figures.txt``) and equal lane-23b's and tile-9's. The other figures,
+such as the lane pin spans, were not read again.
 
 Hand-off
 --------

@@ -178,7 +178,12 @@ delay of each level alone in every mode and at every corner (`scripts/clock_inse
 on the routed netlists with the sign-off SPEF), with the tile clock pins apart at the
 lane. `make virus-vectors` writes the virus run's port vectors and register writes from the bench's own generator and checks them
 against the bench's counts and the activity that the lane's sign-off used. The
-integration notes are `doc/integration.rst`.
+integration notes are `doc/integration.rst`. `make integration-figures` prints the figures
+of their sections Resets and Port budgets (worst setup and hold slack of each lane port
+group over all corners, the reset pins' bounds, the clock arrival at the core reset
+synchronizer, the tile's port slacks) from the timing tables of both sign-off folders
+(`scripts/integration_figures.py`; signoff-10's in `runs/integration_figures.txt`). It
+judges nothing, and stops on a missing table, an unparsed row or a group without a row.
 
 Between the lane's routing and its finish, `make lane-eco` repairs the routed database.
 The threshold pass (`flow/scripts/lane_eco.tcl`, report in `reports/.../5_4_eco.rpt`)

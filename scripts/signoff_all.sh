@@ -59,6 +59,11 @@ collect() {
 # step that it yielded to has ended, and its first log is kept as NAME.first.log and named
 # in the summary. A sign-off run that reached a verdict, or a step that was not run, is
 # not run again. The virus rankings keep their finished runs (--reuse).
+# In signoff-11 the second attempts after the lane's sign-off were killed again, beside
+# the lane's release run, which is as large as its sign-off. They now wait for the lane's
+# release run as well. The tile's release run starts as soon as the tile's sign-off has
+# passed, beside the lane's placement and tree, so that it is mostly done before the
+# lane's router and sign-off need the memory.
 yielding() {
   echo 1000 > /proc/self/oom_score_adj
   "$@"
@@ -87,7 +92,7 @@ beside_lane_signoff() {
   local name=$1
   shift
   step "$name" yielding "$@"
-  again_if_killed "$name" lane-signoff "$@"
+  again_if_killed "$name" lane-release "$@"
 }
 
 # The release runs judge the same databases with the release bars, each after its level's
@@ -123,12 +128,19 @@ else
   run tile-signoff yielding "${tile_signoff[@]}"
   run scan-shift bash scripts/run_scan_shift.sh
   run virus-rank-tile yielding "${tile_rank[@]}"
-  step lane-build make lane-final LANE_TILE_VIEWS=views NUM_CORES="$cores"
   {
-    again_if_killed tile-signoff lane-build "${tile_signoff[@]}"
+    while [[ ! -f $out/tile-signoff.result ]]; do
+      sleep 30
+    done
+    if built tile-signoff; then
+      touch "$out/tile-signoff.settled"
+    else
+      again_if_killed tile-signoff lane-build "${tile_signoff[@]}"
+    fi
     release_after tile yielding "${tile_release[@]}"
-    again_if_killed tile-release lane-signoff "${tile_release[@]}"
+    again_if_killed tile-release lane-release "${tile_release[@]}"
   } &
+  step lane-build make lane-final LANE_TILE_VIEWS=views NUM_CORES="$cores"
   again_if_killed virus-rank-tile lane-build "${tile_rank[@]}" --reuse &
   if ! built lane-build; then
     for name in $lane_steps; do
@@ -152,7 +164,7 @@ else
     run floorplan "${PYTHON_EXE:-python3}" scripts/check_floorplan.py --level both --stage routed
     beside_lane_signoff flat-timing bash scripts/flat_timing.sh &
     { step virus-rank-lane yielding "${lane_rank[@]}"
-      again_if_killed virus-rank-lane lane-signoff "${lane_rank[@]}" --reuse; } &
+      again_if_killed virus-rank-lane lane-release "${lane_rank[@]}" --reuse; } &
     step lane-sources make lane-sources-check LANE_TILE_VIEWS=views
     step lane-views make lane-views LANE_TILE_VIEWS=views
     step vt-share make vt-share LANE_TILE_VIEWS=views

@@ -30,9 +30,17 @@ databases, with one qualification: the run was not one uninterrupted `make signo
 
 Every other step of the make passed on the first attempt (`runs/signoff-10_summary.txt`,
 `runs/runs.rst`, Signoff-10). The tile's database is tile-9's byte for byte, and the lane's
-is lane-24's, so the figures repeat lane-23b and lane-24. The steps beside the lane's
-sign-off now yield memory to it (301612b), as the steps beside the lane build already did,
-so the next clean `make signoff` is expected to run through without a hand step.
+is lane-24's, so the figures repeat lane-23b and lane-24.
+
+Signoff-11 ran `make signoff` again on a clean clone of 70e1a80 (the same design), in
+14,926 s. Both levels ended SIGNOFF PASS inside the make (tile 1,392 s, lane 2,148 s), and
+so did the lane's `--release` run (30 passed). The databases are again tile-9's and
+lane-24's byte for byte. The tile's release run and flat timing were killed for memory on
+both attempts. Run by hand in the same build folder afterwards, they ended SIGNOFF PASS
+(28 passed) and FLAT TIMING PASS (`runs/signoff-11_summary.txt`, `runs/runs.rst`,
+Signoff-11). So no `make signoff` has yet run through without a hand step. The second
+attempts now wait for the lane's release run as well (aca9928), and that order has only
+been tried with stub commands.
 
 What is open is the power-virus hot spots. The IR limit holds with margin at every tile
 placement (worst 2.278% of 3%), but the plan's hot-spot rule still finds spots at both
@@ -148,8 +156,11 @@ and one that it killed runs again after the build, with its first log kept as
 `NAME.first.log` and named in the summary. In signoff-10 (7548c3d) the lane's sign-off run
 was killed in its turn, 203 s in, beside flat timing, the lane's virus ranking and the
 tile's release run. The steps beside the lane's sign-off (those three and the lane's scan
-shift) now yield to it in the same way, and one that was killed runs again once the
-lane's sign-off has ended. The stages can also be run one by one:
+shift) now yield to it in the same way. In signoff-11 (70e1a80) the second attempts, which
+then started when the lane's sign-off ended, were killed again beside the lane's release
+run. A killed step now runs again once the lane's release run has ended too, and the
+tile's release run starts as soon as the tile's sign-off has passed, beside the lane's
+placement and tree (aca9928). The stages can also be run one by one:
 
     make tile-final tile-views
     make lane-final lane-views LANE_TILE_VIEWS=views

@@ -157,8 +157,9 @@ mgmt_clk     10 ns     port side of the register handshake and scan chain 9
 ============ ========= ================================================================
 
 The two clocks are asynchronous, and every path between them goes through a synchronizer
-bounded by one core period in the SDC. Setup uncertainty is 27 ps and hold 8 ps, with 5%
-OCV derates on cells and nets.
+bounded by one core period in the SDC. The register port needs ``core_clk`` well faster
+than ``mgmt_clk``, by the ratio that the interface specification gives under Lane ports.
+Setup uncertainty is 27 ps and hold 8 ps, with 5% OCV derates on cells and nets.
 
 The lane's own tree takes ``core_clk`` from the south pin up the gap beside the keep-out
 into the channel. The lane's insertion delay, as the chip sees it, is the mean clock

@@ -32,7 +32,8 @@ scan_in          10    in     per chain  chains 0 to 8 on core_clk, chain 9 on m
 scan_out         10    out    per chain  as scan_in
 ================ ===== ====== ========== ====================================================
 
-Field samples are two's complement. All outputs come straight from flops.
+Field samples are two's complement. All outputs come straight from flops. In functional
+use, ``core_clk`` must run at least four times as fast as ``mgmt_clk``.
 
 Sample and field streams
 ------------------------
@@ -78,8 +79,8 @@ Register port
 A transfer is a four-phase handshake on ``mgmt_clk``:
 
 #. The host sets ``reg_we``, ``reg_addr`` and ``reg_wdata`` and raises ``reg_req``. The
-   port captures the three on the first edge at which it takes the request, so they need
-   only be valid from the rise of ``reg_req`` until ``reg_ack`` rises.
+   port captures the three on the first edge at which it takes the request, so they must
+   stay valid while ``reg_req`` is high.
 #. The port raises ``reg_ack``. For a read, ``reg_rdata`` holds the register's value,
    sampled in the core domain when the request was performed. For a write it holds 0.
 #. The host drops ``reg_req``. The port drops ``reg_ack`` on the next edge.
@@ -88,13 +89,17 @@ A transfer is a four-phase handshake on ``mgmt_clk``:
 The port takes a request only when it is idle and the acknowledge of the previous one has
 returned low from the core domain. With both clocks at their nominal rates and neither
 domain in reset, ``reg_ack`` rises at most 8 ``mgmt_clk`` cycles after the edge at which
-``reg_req`` is first sampled high. ``reg_rdata`` keeps its value until the next
-acknowledge or a management reset. A host that drops ``reg_req`` before ``reg_ack``
-breaks the protocol. The request is still performed, and ``reg_ack`` is then high for
-one cycle.
+``reg_req`` is first sampled high. If the core is in reset, the 8 cycles count from the
+first ``mgmt_clk`` edge after core edge R+2 (R as under Core reset alone). The core
+performs each request at one core edge after the ``mgmt_clk`` edge that first samples
+``reg_req`` high and before the edge that raises ``reg_ack``. ``reg_rdata`` keeps its
+value until the next acknowledge or a management reset. A host that drops ``reg_req``
+before ``reg_ack`` breaks the protocol. The request is still performed, and ``reg_ack`` is
+then high for one cycle.
 
 ``reg_req`` is level-sensitive. A request is taken whenever it is high and the port is
-idle, including the first edge after a management reset ends.
+idle, including the first edge after a management reset ends. ``mgmt_clk`` may stop while
+``reg_req`` and ``reg_ack`` are low.
 
 Registers
 ---------
@@ -170,7 +175,8 @@ Management reset alone
    The core keeps streaming, and the register contents are unchanged. ``reg_ack`` and
    ``reg_rdata`` go to 0 and the port returns to idle. A request that the core had already
    taken is completed there, and its acknowledge is dropped. A request whose flag had not
-   reached the core domain when the reset cleared it is not performed. A request that is
+   reached the core domain when the reset cleared it is not performed. A request cut by a
+   management reset is performed before the reset ends or not at all. A request that is
    high when the internal reset ends is taken as a new one, so a host that held its
    request through the reset has it performed, possibly a second time for a write.
 

@@ -53,7 +53,7 @@ reason = "the request flag and the acknowledge each cross through a two-flop syn
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.port_we", "u_regs.port_addr", "u_regs.port_wdata"]
-reason = "the command words are loaded before the request flag rises and hold until the acknowledge returns low, and the core reads them only once the synchronized flag is high"
+reason = "the command words are loaded before the request flag rises and hold until the acknowledge returns low, and the core reads them only once the synchronized flag is high; a management reset can reload them at the second edge at which its synchronized form acts, which is safe only because, with core_clk at least four times as fast as mgmt_clk as the interface specification requires, the core's request and acknowledge of the cut request have fallen by then"
 
 [[crossing]]
 scheme = "qualified"

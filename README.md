@@ -121,6 +121,9 @@ check on the placed tile. The steps run in three groups side by side (flow on 8 
 sign-off on 5, the short checks on 2), each with its log and result in `build/ci/`, and
 the failing steps' log tails are printed at the end. `.ci/run` calls it. A clean clone
 passed in 746 s with nothing else on the machine (301612b, `runs/runs.rst`, CI side by side).
+On a later machine (Intel Xeon at 2.00 GHz, 15 cores) a clean clone of 885bc2c took
+1,822 s, over the 20-minute aim, with the cause not looked into (`runs/runs.rst`, Interface
+specification: the register port's clock ratio).
 
 ## Back end and sign-off
 
